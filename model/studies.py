@@ -46,7 +46,7 @@ STEP_DECAY = 0.8
 BASELINE_PEDESTAL = -1800
 BASELINE_RATES = (1 / 50, 1 / 200)
 BASELINE_SAMPLES = 40000
-BASELINE_BOUND = 1.0           # LSB, contract gating
+BASELINE_BOUND = 1.0           # LSB, specified gating
 CASE_ERROR_MIN = 20.0          # LSB, the current-sample update must show at least this
 
 
@@ -188,7 +188,7 @@ def baseline_study():
     for rate_index, rate in enumerate(BASELINE_RATES):
         adc = stimulus(SEED + 10 + rate_index, BASELINE_SAMPLES, BASELINE_SAMPLES, rate, BASELINE_PEDESTAL,
                        step_pulse, (STEP_AMPLITUDE, STEP_AMPLITUDE), 100)
-        for name, constants in ((f"x[n - {delayed.baseline_delay}] (contract)", delayed),
+        for name, constants in ((f"x[n - {delayed.baseline_delay}] (specified)", delayed),
                                 ("x[n] (current sample)", current)):
             result = run_block(model.Block, adc, constants)
             fine_errors = []

@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, and reviewed a second time
+later. Items R1 to R13 come from the first review and S1 to S6 from the second. Each failing case was worked through
+the plan by hand, and the plan was fixed as stated. The fixes are part of the specification. Bench runs are named by
+their ``+test`` argument on the tile bench or the top bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - A first frame strobe at slot 1 gives the slots 0, 1, 0, 1, 2, 3, so strip 0 reads its state before its previous
+       update is written, and one baseline update and one LMS step are lost.
+     - medium
+     - The slot travels with each sample. Only the first frame strobe after RUN aligns the counter, and a later strobe
+       off slot 0 sets FRAME_MISALIGNED without moving it.
+     - top ``align``
+     - test written, not yet run
+   * - R2
+     - With the SRAM output registered, about five words are in flight when ``rd_ready`` drops for one cycle, against
+       two words of storage, so words are lost or the readout falls to about 0.4 words per ready cycle.
+     - medium
+     - A prefetch FIFO deep enough for the round trip and the skid, and readout priority over the collector on the
+       line buffers.
+     - top ``stalls``, top ``workload`` (``words_per_ready_cycle`` 1.0)
+     - test written, not yet run
+   * - R3
+     - With one quiet gate for both loops, sign-sign LMS on noise walks a pole of 0.951 to zero in about 1.5 ms, and a
+       gate on the filter output lets the baseline average the tails.
+     - high
+     - The pole adapts only in a tail window after a candidate, and the baseline updates only outside pulses and
+       tails.
+     - model convergence study, tile ``converge``
+     - test written, not yet run
+   * - R4
+     - After a stall drops L32 to L34, the next header sent is L1's, and the receiver puts the gap before L1 and
+       misplaces 31 lines.
+     - medium
+     - Every header carries its line's numbers, counted on every accepted line strobe including dropped lines, from a
+       header record kept for each stored line.
+     - top ``drops``
+     - test written, not yet run
+   * - R5
+     - Copy-and-clear at the line strobe loses the live sample and any hit of the strip at the bins stage.
+     - low
+     - Each counter is loaded with that cycle's own increment.
+     - tile ``strobe``
+     - test written, not yet run
+   * - R6
+     - A core reset between AW and W makes the slave pair that W with the next AW, so every later write is off by one,
+       and a response owed at the reset is lost.
+     - high
+     - The channel state is reset only by ``s_axi_aresetn``, every ready is low during a core reset, and a request cut
+       off by it is answered with SLVERR.
+     - top ``core_reset``, ``axi_reset``, ``both_resets``
+     - test written, not yet run
+   * - R7
+     - Pole 16376 plus a step of 16 stores as 8, and a zero sign taken from the MSB walks a quiet strip to the top.
+     - high
+     - The pole saturates at 0 and 16383, and no step is taken when either sign input is zero.
+     - tile ``pole``
+     - test written, not yet run
+   * - R8
+     - With a clock mux, ``scan_en`` falling while ``clk`` is low gives the AXI registers an edge without a ``clk``
+       edge, and a 0 shifted through a scanned synchronizer resets the block mid-load.
+     - medium
+     - No mux. ``axi_clk`` comes from a clock gate with ``scan_en`` on its test enable, the synchronizer is not scanned
+       and test mode drives the reset from ``rst_n``.
+     - scan shift simulation through every chain, crossings in every mode
+     - run pending
+   * - R9
+     - ``rst_n`` falling just before the edge that writes trim word 77 clears the address register before the enable,
+       so word 0 is overwritten and kept through the reset.
+     - medium
+     - SRAM pin registers have no asynchronous reset, their enables are cleared synchronously, and the specification
+       states which SRAM contents survive.
+     - top ``sram_reset``
+     - test written, not yet run
+   * - R10
+     - A 280 um north strip leaves 42 um for two pin channels beside the 833 um pair of 256x32 SRAMs, with the AXI
+       logic in the same area.
+     - high
+     - A north strip of about 320 um, the pair in a second row at the east end with pins facing south, and 40 um
+       channels.
+     - top floorplan and global route, utilization script on the top
+     - run pending
+   * - R11
+     - The SRAM's clock-to-output of 5.48 ns at slow with derate leaves about 1.1 ns, while the read data travels up to
+       2.4 mm through a 4:1 select.
+     - high
+     - Each wrapper registers ``A_DOUT`` at the macro pins, and every read has two cycles of latency.
+     - placed timing at slow, SRAM paths in the run record
+     - run pending
+   * - R12
+     - The neighbour exchange has about 5 ps of hold margin at fast, since derate and 0.1 ns of pin skew take 0.185 ns
+       of 0.19 ns.
+     - medium
+     - Exchange registers at the tile edges within 50 ps in the tile tree, and input budgets that model the partner's
+       earliest launch, so hold repair adds delay buffers.
+     - flat timing at fast
+     - run pending
+   * - R13
+     - Sized on its synthesized area, the tile would be placed at 67 to 70% once the tree and repairs add 15 to 20%.
+     - medium
+     - Tile core area is the synthesized area after scan x 1.2 / 0.58.
+     - utilization script on the routed tile
+     - run pending
+   * - S1
+     - A photon shared by strips 7 and 8 that peaks between their samples gives candidates in different rotations, so
+       both strips count it, for 3/4 of arrival times at a slot 3 to slot 0 seam.
+     - high
+     - Each candidate is compared with the neighbour candidates within three cycles either side, decided one rotation
+       later, and equal amplitudes go to the lower strip.
+     - tile ``sharing``, top ``sharing``
+     - test written, not yet run
+   * - S2
+     - The gate closes after the peak and four tail samples are averaged, so with one 2000 LSB pulse every 50 samples
+       the baseline settles about 220 LSB high, varying with the rate.
+     - high
+     - The average takes a per-strip copy of the raw sample delayed by D = 7, and the gate lag is exactly 3 samples.
+     - tile ``converge``, tile ``arith``
+     - test written, not yet run
+   * - S3
+     - A core reset that clears the phase register can give ``axi_clk`` a runt pulse, and the frozen phase then stops
+       ``axi_clk`` or runs it at 140 MHz while the AXI slave must keep its state.
+     - high
+     - The phase register and ``axi_phase`` have no reset. The four-state simulation deposits a start value.
+     - four-state simulation, top ``core_reset``, ``both_resets``
+     - run pending
+   * - S4
+     - ``rst_n`` falling as an AXI write to trim word 0x55 moves into the pin registers can capture a mixed address
+       such as 0x15 while the enable still captures the write.
+     - medium
+     - The core reset asserts as well as releases on ``clk`` edges, and STA times it into the SRAM pin registers'
+       logic.
+     - top ``sram_reset``, recovery and removal in sign-off timing
+     - run pending
+   * - S5
+     - With the serializer capturing at the ``clk`` pin, the readout data must leave by 3.74 ns, which leaves 0.24 ns
+       after 3.5 ns of clock insertion, and ADC data needs over 3 ns of hold delay.
+     - high
+     - Documented. Port budgets count from the mean clock arrival at the port registers, and the integrator clocks the
+       ADC and the serializer with the block's published insertion delay, recorded per corner in the runs table.
+     - sign-off timing of the port budgets, clock-tree run
+     - run pending
+   * - S6
+     - When lines are dropped across a frame strobe, the receiver sees consecutive line numbers, for example 59 of one
+       frame and 60 of the next, and merges two frames.
+     - medium
+     - The header carries ``line_count``, which counts every accepted line strobe since the core reset and is never
+       cleared by a frame strobe, beside ``frame_line``.
+     - top ``drops``
+     - test written, not yet run

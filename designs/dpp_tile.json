@@ -1,0 +1,64 @@
+{
+  "top": "dpp_tile",
+  "files": [
+    "rtl/dpp_pkg.sv",
+    "rtl/dpp_clock_gate.sv",
+    "rtl/dpp_baseline.sv",
+    "rtl/dpp_tail.sv",
+    "rtl/dpp_wiener.sv",
+    "rtl/dpp_peak.sv",
+    "rtl/dpp_bins.sv",
+    "rtl/dpp_lane.sv",
+    "rtl/dpp_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dpp_tile_tb",
+    "files": [
+      "tb/dpp_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=arith",
+      "+test=pole",
+      "+test=strobe",
+      "+test=converge",
+      "+test=sharing",
+      "+test=feedthrough"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpp_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "flow/constraints/dpp_tile_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

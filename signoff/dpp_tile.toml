@@ -1,0 +1,74 @@
+include = "signoff/dpp_tile.limits.toml"
+design = "designs/dpp_tile.json"
+
+[files]
+synth = "build/dpp_tile/1_synth.v"
+odb = "build/dpp_tile/6_final.odb"
+gds = "build/dpp_tile/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dpp_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dpp_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/dpp_tile_capture.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and registers; the specification gives the derivation.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["adc_data*"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["rst_n", "tag_valid", "tag_slot*", "line_tick", "cfg_*", "trim_*", "lrn_sel*", "line_sel*"]
+input_ns = [0.1, 1.5]
+
+[[timing.port]]
+name = ["lrn_data*", "line_data*", "line_done", "pileup*"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["nbr_w_in*", "nbr_e_in*"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["nbr_w_out*", "nbr_e_out*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 1.78]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 1.78]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are replaced by scan flops after synthesis and the chains are stitched after global placement"

@@ -6,7 +6,15 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import dpp_model as model
-from dpp_model import Block, Settings
+from dpp_model import Block
+
+# The hand-worked sample indices below assume five taps, whatever the package holds.
+TEST_TAPS = 5
+
+
+def Settings(**values):
+    values.setdefault("taps", TEST_TAPS)
+    return model.Settings(**values)
 
 IDENTITY = (256, 0, 0, 0)   # w[n] = y2[n - M]
 QUIET_SHIFT = 15            # keeps B at zero for small samples
@@ -83,7 +91,7 @@ def test_package_follows_rtl():
     values = model.read_package()
     assert model.PACKAGE.wiener_taps == values["WIENER_TAPS"]
     assert model.PACKAGE.baseline_delay == values["BASELINE_DELAY"]
-    assert Settings().taps == values["WIENER_TAPS"]
+    assert model.Settings().taps == values["WIENER_TAPS"]
 
 
 # INPUT

@@ -450,7 +450,7 @@ def case_pole_limits():
 def case_strobe():
     rng = random.Random(303)
     n_samples = 440
-    settings = model.Settings(base_shift=4, lms_step=8, dead_time=3, holdoff=10, tail_window=20, gate_thr=50,
+    settings = model.Settings(base_shift=4, lms_step=8, dead_time=10, holdoff=10, tail_window=20, gate_thr=50,
                               coef=(320, 96, -32, 0))
     trims = [[(70, 8191), (70, 900), (600, 8191), (-8192, 8191)] for _ in range(N_STRIPS)]
     pedestals = [rng.randint(-100, 100) for _ in range(N_STRIPS)]
@@ -464,7 +464,7 @@ def case_strobe():
         if group % 6 == 5:
             # pile-up inside the dead time
             for lane in range(N_LANES):
-                events[SLOTS * lane + slot].append((t + 8 + rng.uniform(-1, 1), rng.uniform(700, 1500)))
+                events[SLOTS * lane + slot].append((t + 24 + rng.uniform(-1, 1), rng.uniform(700, 1500)))
     strip_values = [strip_samples(rng, n_samples, strip % SLOTS, pedestals[strip], 2.0, events[strip])
                     for strip in range(N_STRIPS)]
 

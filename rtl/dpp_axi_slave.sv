@@ -76,27 +76,30 @@ module dpp_axi_slave (
   assign read_full = read_held | read_accept;
 
   // WRITE CHANNEL
-  // A write goes to the core once address and data are both in. If the core is seen in reset before it
-  // answers, the request is withdrawn and answered with SLVERR once the core is ready again.
+  // A write goes to the core once address and data are both in. A write that is open when a core reset is
+  // on its way (either half accepted, no response yet) is cut: it is withdrawn from the core, its missing
+  // half is still taken after the release, and it is answered with SLVERR once the core is ready again.
+  // No response is raised while a reset is on its way or in progress.
   always_comb begin
     address_held_next = address_full;
     data_held_next = data_full;
     write_request_next = write_request;
     write_cut_next = write_cut;
     bvalid_next = s_axi_bvalid & ~s_axi_bready;
-    if (write_request) begin
-      if (!core_ready) begin
-        write_request_next = 1'b0;
-        write_cut_next = 1'b1;
-      end else if (write_ack) begin
-        write_request_next = 1'b0;
+    if (write_cut) begin
+      write_request_next = 1'b0;
+      if (core_open & address_full & data_full) begin
+        write_cut_next = 1'b0;
         address_held_next = 1'b0;
         data_held_next = 1'b0;
         bvalid_next = 1'b1;
       end
-    end else if (write_cut) begin
-      if (core_ready) begin
-        write_cut_next = 1'b0;
+    end else if (~core_open & (address_held | data_held | write_request) & ~s_axi_bvalid) begin
+      write_request_next = 1'b0;
+      write_cut_next = 1'b1;
+    end else if (write_request) begin
+      if (write_ack) begin
+        write_request_next = 1'b0;
         address_held_next = 1'b0;
         data_held_next = 1'b0;
         bvalid_next = 1'b1;
@@ -122,13 +125,13 @@ module dpp_axi_slave (
       write_request <= write_request_next;
       write_cut <= write_cut_next;
       s_axi_bvalid <= bvalid_next;
-      if (write_request & core_ready & write_ack) begin
-        write_response_error <= write_error;
-      end else if (write_cut & core_ready) begin
+      if (write_cut) begin
         write_response_error <= 1'b1;
+      end else if (write_request & write_ack) begin
+        write_response_error <= write_error;
       end
-      s_axi_awready <= core_open & ~address_held_next & ~bvalid_next & ~write_cut_next;
-      s_axi_wready <= core_open & ~data_held_next & ~bvalid_next & ~write_cut_next;
+      s_axi_awready <= core_open & ~address_held_next & ~bvalid_next;
+      s_axi_wready <= core_open & ~data_held_next & ~bvalid_next;
     end
   end
 
@@ -159,25 +162,28 @@ module dpp_axi_slave (
   end
 
   // READ CHANNEL
+  // A read that is open when a core reset is on its way is cut in the same way and answered with SLVERR
+  // and zero data once the core is ready again.
   always_comb begin
     read_held_next = read_full;
     read_request_next = read_request;
     read_cut_next = read_cut;
     rvalid_next = s_axi_rvalid & ~s_axi_rready;
     read_return = 1'b0;
-    if (read_request) begin
-      if (!core_ready) begin
-        read_request_next = 1'b0;
-        read_cut_next = 1'b1;
-      end else if (read_ack) begin
-        read_request_next = 1'b0;
+    if (read_cut) begin
+      read_request_next = 1'b0;
+      if (core_open) begin
+        read_cut_next = 1'b0;
         read_held_next = 1'b0;
         rvalid_next = 1'b1;
         read_return = 1'b1;
       end
-    end else if (read_cut) begin
-      if (core_ready) begin
-        read_cut_next = 1'b0;
+    end else if (~core_open & (read_held | read_request) & ~s_axi_rvalid) begin
+      read_request_next = 1'b0;
+      read_cut_next = 1'b1;
+    end else if (read_request) begin
+      if (read_ack) begin
+        read_request_next = 1'b0;
         read_held_next = 1'b0;
         rvalid_next = 1'b1;
         read_return = 1'b1;

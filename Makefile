@@ -36,7 +36,7 @@ tile-early: tile-place
 
 .PHONY: tile-bench
 tile-bench:
-	signoff run signoff/dpp_tile.toml --only lock,design,bench --out build/signoff_ci_tile
+	signoff run signoff/dpp_tile.toml --only lock,design,bench,mutants --out build/signoff_ci_tile
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/

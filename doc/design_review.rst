@@ -24,7 +24,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - The slot travels with each sample. Only the first frame strobe after RUN aligns the counter, and a later strobe
        off slot 0 sets FRAME_MISALIGNED without moving it.
      - top ``align``
-     - test written, not yet run
+     - passes (run r05)
    * - R2
      - With the SRAM output registered, about five words are in flight when ``rd_ready`` drops for one cycle, against
        two words of storage, so words are lost or the readout falls to about 0.4 words per ready cycle.
@@ -32,7 +32,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - A prefetch FIFO deep enough for the round trip and the skid, and readout priority over the collector on the
        line buffers.
      - top ``stalls``, top ``workload`` (``words_per_ready_cycle`` 1.0)
-     - test written, not yet run
+     - passes (run r05)
    * - R3
      - With one quiet gate for both loops, sign-sign LMS on noise walks a pole of 0.951 to zero in about 1.5 ms, and a
        gate on the filter output lets the baseline average the tails.
@@ -40,7 +40,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - The pole adapts only in a tail window after a candidate, and the baseline updates only outside pulses and
        tails.
      - model convergence study, tile ``converge``
-     - test written, not yet run
+     - passes (run r05)
    * - R4
      - After a stall drops L32 to L34, the next header sent is L1's, and the receiver puts the gap before L1 and
        misplaces 31 lines.
@@ -48,13 +48,13 @@ their ``+test`` argument on the tile bench or the top bench.
      - Every header carries its line's numbers, counted on every accepted line strobe including dropped lines, from a
        header record kept for each stored line.
      - top ``drops``
-     - test written, not yet run
+     - passes (run r05)
    * - R5
      - Copy-and-clear at the line strobe loses the live sample and any hit of the strip at the bins stage.
      - low
      - Each counter is loaded with that cycle's own increment.
      - tile ``strobe``
-     - test written, not yet run
+     - passes (run r05)
    * - R6
      - A core reset between AW and W makes the slave pair that W with the next AW, so every later write is off by one,
        and a response owed at the reset is lost.
@@ -62,13 +62,13 @@ their ``+test`` argument on the tile bench or the top bench.
      - The channel state is reset only by ``s_axi_aresetn``, every ready is low during a core reset, and a request cut
        off by it is answered with SLVERR.
      - top ``core_reset``, ``axi_reset``, ``both_resets``
-     - test written, not yet run
+     - passes (run r05)
    * - R7
      - Pole 16376 plus a step of 16 stores as 8, and a zero sign taken from the MSB walks a quiet strip to the top.
      - high
      - The pole saturates at 0 and 16383, and no step is taken when either sign input is zero.
      - tile ``pole``
-     - test written, not yet run
+     - passes (run r05)
    * - R8
      - With a clock mux, ``scan_en`` falling while ``clk`` is low gives the AXI registers an edge without a ``clk``
        edge, and a 0 shifted through a scanned synchronizer resets the block mid-load.
@@ -84,7 +84,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - SRAM pin registers have no asynchronous reset, their enables are cleared synchronously, and the specification
        states which SRAM contents survive.
      - top ``sram_reset``
-     - test written, not yet run
+     - passes (run r05)
    * - R10
      - A 280 um north strip leaves 42 um for two pin channels beside the 833 um pair of 256x32 SRAMs, with the AXI
        logic in the same area.
@@ -92,7 +92,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - A north strip of about 320 um, the pair in a second row at the east end with pins facing south, and 40 um
        channels.
      - top floorplan and global route, utilization script on the top
-     - run pending
+     - floorplan and placement done (run r04); global route pending
    * - R11
      - The SRAM's clock-to-output of 5.48 ns at slow with derate leaves about 1.1 ns, while the read data travels up to
        2.4 mm through a 4:1 select.
@@ -113,7 +113,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - medium
      - Tile core area is the synthesized area after scan x 1.2 / 0.58.
      - utilization script on the routed tile
-     - run pending
+     - rule applied at the floorplan (run r03); routed figure pending
    * - S1
      - A photon shared by strips 7 and 8 that peaks between their samples gives candidates in different rotations, so
        both strips count it, for 3/4 of arrival times at a slot 3 to slot 0 seam.
@@ -121,21 +121,21 @@ their ``+test`` argument on the tile bench or the top bench.
      - Each candidate is compared with the neighbour candidates within three cycles either side, decided one rotation
        later, and equal amplitudes go to the lower strip.
      - tile ``sharing``, top ``sharing``
-     - test written, not yet run
+     - passes (run r05)
    * - S2
      - The gate closes after the peak and four tail samples are averaged, so with one 2000 LSB pulse every 50 samples
        the baseline settles about 220 LSB high, varying with the rate.
      - high
      - The average takes a per-strip copy of the raw sample delayed by D = 7, and the gate lag is exactly 3 samples.
      - tile ``converge``, tile ``arith``
-     - test written, not yet run
+     - passes (run r05)
    * - S3
      - A core reset that clears the phase register can give ``axi_clk`` a runt pulse, and the frozen phase then stops
        ``axi_clk`` or runs it at 140 MHz while the AXI slave must keep its state.
      - high
      - The phase register and ``axi_phase`` have no reset. The four-state simulation deposits a start value.
      - four-state simulation, top ``core_reset``, ``both_resets``
-     - run pending
+     - bench runs pass (run r05); four-state simulation pending
    * - S4
      - ``rst_n`` falling as an AXI write to trim word 0x55 moves into the pin registers can capture a mixed address
        such as 0x15 while the enable still captures the write.
@@ -143,7 +143,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - The core reset asserts as well as releases on ``clk`` edges, and STA times it into the SRAM pin registers'
        logic.
      - top ``sram_reset``, recovery and removal in sign-off timing
-     - run pending
+     - bench run passes (run r05); sign-off timing pending
    * - S5
      - With the serializer capturing at the ``clk`` pin, the readout data must leave by 3.74 ns, which leaves 0.24 ns
        after 3.5 ns of clock insertion, and ADC data needs over 3 ns of hold delay.
@@ -159,4 +159,4 @@ their ``+test`` argument on the tile bench or the top bench.
      - The header carries ``line_count``, which counts every accepted line strobe since the core reset and is never
        cleared by a frame strobe, beside ``frame_line``.
      - top ``drops``
-     - test written, not yet run
+     - passes (run r05)

@@ -681,6 +681,10 @@ until it is accepted and is then carried out normally.
 Resets and requests in flight
 =============================
 
+For a core reset, a request is in flight if the slave holds any part of it and has not presented its response at the
+first ``axi_clk`` edge that sees the reset warning. The warning comes two ``clk`` edges after ``rst_n`` falls and two
+edges before the core reset asserts, and no response is raised from then until the core is ready again.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35

@@ -76,7 +76,11 @@ Resets
 
 ``rst_n`` is asynchronous at the pin. It passes through a two-flop synchronizer (``dpp_sync``) on ``clk`` whose flops
 have no reset of their own, so the internal core reset both asserts and releases at rising edges of ``clk``. The
-synchronizer's output drives the asynchronous clear of the core flops, and STA times it as recovery and removal.
+synchronizer's output is the reset warning for the AXI slave, and two more plain flops delay it to the core reset,
+which drives the asynchronous clear of the core flops and which STA times as recovery and removal. The core reset
+therefore asserts and releases four edges after the pin (five when the first flop resolves late). The slave closes
+its port at the first ``axi_clk`` edge that sees the warning, so no transfer is accepted at an edge at which the core
+is in reset.
 Note that ``clk`` must run while ``rst_n`` is low, because the assertion also passes the synchronizer.
 
 We synchronize the assertion as well as the release because of the SRAM pin registers. With an assertion straight
@@ -193,8 +197,9 @@ When RUN goes from 1 to 0, no new samples enter. Samples already in the pipeline
 Setting RUN again re-arms the counter, and the next frame strobe aligns it.
 
 The top captures a strobe at the same edge as the tile captures the sample, so it can only tell the tiles one cycle
-later. It sends every tile ``tag_valid``, ``tag_slot`` and ``line_tick`` from top registers, each describing the ADC
-word that the tile captured one edge earlier.
+later. It sends every tile ``tag_valid``, ``tag_slot`` and ``line_tick`` from top registers loaded at the edge after
+the word's capture edge ``E0``. The tile registers them at ``E2`` together with its own copy of the word, which waits
+one stage for them. The tile's stage table and latencies are given in section Tile.
 
 The bit-exact rules of section Lane arithmetic hold for one continuous run from a core reset, with RUN set once and
 the settings and trims unchanged during the run. For a restart we specify only that state is kept, the counter is
@@ -263,7 +268,7 @@ uses ``p`` as it was before sample ``n``'s step.
 Wiener filter
 -------------
 
-The filter has ``N = WIENER_TAPS`` taps (odd, 3 to 7, 5 in ``dpp_pkg``) and ``M = (N - 1) / 2``. The coefficients
+The filter has ``N = WIENER_TAPS`` taps (odd, 3 to 7, 3 in ``dpp_pkg``) and ``M = (N - 1) / 2``. The coefficients
 COEF0 to COEF3 are signed Q1.8, 10 bits each (-512 to 511, in units of 1/256). COEF0 is the centre tap, and COEFj
 applies to both taps at distance ``j`` from the centre. Coefficients with ``j > M`` are ignored::
 
@@ -394,6 +399,55 @@ Tile
    * - ``dpp_bins``
      - bins, dead time, live count, shadows and the ``pileup`` pulse
 
+The lane's stages are counted from the edge ``E0`` that captures the word into the input register. Stage ``s`` is
+the register loaded at edge ``Es``, and a strip's next sample passes the same stage four cycles later.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+   :widths: 12 66 22
+
+   * - stage
+     - registers and work
+     - unit
+   * - 0
+     - input register at the pins
+     - ``dpp_lane``
+   * - 1
+     - offset binary to signed
+     - ``dpp_lane``
+   * - 2
+     - sample with its tags (valid, slot, line)
+     - ``dpp_lane``
+   * - 3
+     - per-strip reads of B, ``x[n-7]``, p and the previous ``y1``; ``x[n-7] * 256 - B``
+     - baseline, tail
+   * - 4
+     - ``y1``, the shifted baseline step, the two halves of ``p * y1prev``; B written at ``E5``
+     - baseline, tail
+   * - 5
+     - ``y2``; p written at ``E6`` with the LMS step, hold-off count written at ``E6``
+     - tail, peak
+   * - 6 to 8
+     - Wiener pre-add, Booth products, sum, rounding and saturation
+     - ``dpp_wiener``
+   * - 9
+     - candidate flag and amplitude
+     - ``dpp_peak``
+   * - 10
+     - tail-window count written; exchange words on ``nbr_*_out``
+     - ``dpp_peak``
+   * - 11 to 15
+     - partner words registered; comparisons with earlier and later neighbour candidates; bin windows; dead time
+     - ``dpp_peak``, ``dpp_bins``
+   * - 16
+     - counters, dead time and shadows written; ``pileup`` and ``line_done`` registered
+     - ``dpp_bins``
+
+The hold-off count reaches the baseline with a lag of one sample and the tail window reaches the LMS step with two.
+Per-strip history bits bring them to exactly ``G_B = 3`` and ``G_T = 4``. B is visible on ``lrn_data`` six cycles
+after the capture of the sample that wrote it and p seven. The shadows update at ``E16``, and ``line_done`` is high in
+the cycle after.
+
 The configuration slave writes trims (four threshold pairs per strip) into lane registers through ``trim_wr``,
 ``trim_addr`` and ``trim_data``, and reads back each strip's learned baseline and pole through ``lrn_sel`` and
 ``lrn_data``. The shared settings (Wiener coefficients, baseline shift, LMS step, dead time, hold-off, tail window and
@@ -405,7 +459,8 @@ The line port lets the top read the tile's eight shadow words by index (``line_s
 The neighbour exchange carries a flag and a 14-bit amplitude (bit 14 is the flag). Each tile drives the candidate
 stream of strip ``8t+7`` from a register straight to ``nbr_e_out`` and that of strip ``8t`` to ``nbr_w_out``, and
 captures ``nbr_w_in`` and ``nbr_e_in`` straight into registers. The path is one cycle, register to register, with no
-logic between. The relation between lane 0 slot 3 and lane 1 slot 0 inside the tile is padded to the same latency, so
+logic between. A word carries ``{1, A}`` only in the cycle of the edge strip's candidate and is zero in every other
+cycle. The relation between lane 0 slot 3 and lane 1 slot 0 inside the tile is padded to the same latency, so
 it gives the same result. The top ties tile 0's west inputs and tile 3's east inputs to zero.
 
 The feedthrough carries the readout bus (``rd_last``, ``rd_valid``, ``rd_data``) from the north edge to the south edge

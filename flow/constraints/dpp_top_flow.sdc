@@ -1,0 +1,11 @@
+set ::top_clock_period 7.142
+set ::top_axi_clock axi_clk
+source flow/constraints/dpp_top_clocks.sdc
+source flow/constraints/dpp_top_ports.sdc
+
+# TEST CONTROLS
+# The flow leaves scan enable and test mode free, so that shift paths and the reset bypass are timed at the
+# functional period and get hold repair. The sign-off modes fix both by case analysis.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 2.0 $test_controls
+set_input_delay {*}$core_outside -min 0.0 $test_controls

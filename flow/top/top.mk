@@ -1,0 +1,101 @@
+TOP_THREADS ?= 4
+TOP_BUILD ?= build/dpp_top
+TOP_ORFS = $(TOP_BUILD)/orfs
+TOP_RESULTS = $(TOP_ORFS)/results/ihp-sg13g2/dpp_top/base
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_SDC = $(wildcard flow/constraints/dpp_top_*.sdc)
+TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_SCRIPTS = flow/top/load.tcl flow/top/top.mk flow/top/config.mk
+
+# MACRO VIEWS
+TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_TILE_VIEWS ?= build/dpp_tile/views
+TOP_TILE_FILES = $(TOP_TILE_VIEWS)/dpp_tile.lef $(foreach corner,slow typ fast,$(TOP_TILE_VIEWS)/dpp_tile_$(corner).lib)
+
+# The kit's list of cells that the flow may not add.
+TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
+  TOP_SRAMS="$(TOP_SRAMS)" TOP_DONT_USE="$(TOP_DONT_USE)" TOP_TILE_LEF=$(TOP_TILE_VIEWS)/dpp_tile.lef \
+  TOP_TILE_LIB_SLOW=$(TOP_TILE_VIEWS)/dpp_tile_slow.lib TOP_TILE_LIB_TYP=$(TOP_TILE_VIEWS)/dpp_tile_typ.lib \
+  TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/dpp_tile_fast.lib QT_QPA_PLATFORM=offscreen
+TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# ORFS runs in a clean environment, so that no other level's exported flow settings reach it.
+TOP_ORFS_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TERM=xterm TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" \
+  FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) VERILOG_FILES="$(abspath $(TOP_RTL))"
+
+# Runs one of the top's Tcl stages with its log, and fails on a constraint that matches nothing.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top stage $(1) started $$(date +%T)"
+	@start=$$(date +%s); \
+	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	echo "top stage $(1) took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(1)_time.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/logs/$(1).log; echo "top stage $(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; fi
+	@if grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\].*(not found|matched nothing|unconnected)' $(TOP_BUILD)/logs/$(1).log; then \
+	  echo "top stage $(1): a constraint or connection is missing"; exit 1; fi
+endef
+
+# CONTENT STAMPS
+# A stage is redone when the checksum of its inputs changes, not their dates. Each stamp is
+# rewritten only when the checksum differs, so make sees a new date only then.
+.PHONY: TOP_FORCE
+TOP_FORCE:
+
+$(TOP_STAMPS)/%.sum: TOP_FORCE
+	@mkdir -p $(TOP_STAMPS)
+	@{ sha256sum $(TOP_INPUTS_$*) | cut -c1-64; echo "$(TOP_RTL)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of top $* changed"; fi
+
+TOP_INPUTS_synth = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/synth_blackbox.tcl design.json
+TOP_INPUTS_floorplan = $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
+TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+
+$(TOP_STAMPS)/floorplan.sum: | $(TOP_BUILD)/1_synth.v
+$(TOP_STAMPS)/pdn.sum: | $(TOP_BUILD)/2_floorplan.odb
+$(TOP_STAMPS)/place.sum: | $(TOP_BUILD)/3_pdn.odb
+
+# SYNTHESIS
+# Only the netlist is taken from ORFS: the tile is a black box, so synthesis needs no tile views.
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sum
+	rm -rf $(TOP_ORFS)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@start=$$(date +%s); \
+	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }; \
+	echo "top stage synth took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/synth_time.txt
+	cp $(TOP_ORFS)/reports/ihp-sg13g2/dpp_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# OWN STAGES
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.sum
+	$(call top_stage,pdn)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
+	$(call top_stage,place)
+	$(call top_stage,report)
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-pdn top-place top-ci top-check
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+
+# CI judges the top's sources and bench, and its constraints on the synthesized netlist, where the
+# tile is a black box with its RTL's ports.
+top-ci: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/dpp_top.toml -j $(TOP_THREADS) --only lock,design,bench,mutants --out build/signoff_ci_top
+	signoff run signoff/dpp_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v
+
+# The shared floorplan and scan check, with the top's targets.
+top-check: $(TOP_BUILD)/4_place.odb
+	CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_TARGETS=flow/top/targets.tcl \
+	  CHECK_CONFIG=flow/top/config.mk $(TOP_OPENROAD) flow/check_targets.tcl

@@ -1,0 +1,77 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with the func SDC, 0.2 ns setup
+uncertainty, 5% derates and ideal clocks unless a record says otherwise. Placement figures are from the project's
+own stages. "n/r" means the stage did not reach that figure. Each record beside this file gives the tool's lines, the
+diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 9 9 9 9 8 8 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - r01
+     - tile
+     - quick synthesis, 3/5/7 taps
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 19,325 / 21,140 / 23,081
+     - 395k / 431k / 467k um2 before scan
+   * - r02
+     - tile
+     - placement, 5 taps
+     - +0.13
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 22,277
+     - 418,605 um2 synthesized, core 1021 x 1021 um
+   * - r03
+     - tile
+     - placement, 3 taps
+     - +0.35
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 19,682
+     - 382,970 um2 synthesized, 51.0% placed, die 999.84 x 1001.70 um
+   * - r04
+     - top
+     - placement with the 3-tap tile
+     - -0.17
+     - -0.70
+     - -0.72
+     - 0
+     - n/r
+     - 7,768 top cells in synthesis
+     - die 4064.16 x 1481.76 um, band 37.7%
+   * - r05
+     - both
+     - RTL benches and mutants
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+
+Cells are counted without buffers and ties. The records are r01_tile_size.rst, r03_tile_place.rst, r04_top_place.rst
+and r05_benches.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+scripts, so r03's record covers both.

@@ -1,0 +1,72 @@
+================================
+r05: benches and mutants on RTL
+================================
+
+Both benches were written from the specification and the reference model, apart from the RTL. We ran them through
+``signoff run CONFIG --only lock,design,bench,mutants`` at both levels, at commit 9a51201 with ``WIENER_TAPS`` = 3.
+
+First runs
+==========
+
+The tile bench's five data runs failed on the first RTL, for example::
+
+   MISMATCH neighbour exchange: nbr_w_out (strip 0) latency -3 cycles is outside 1..64
+   MISMATCH learned B and p: B of strip 0 read at run cycle 33 (model sample 8): expected 0, got -9
+
+The bench drove ``tag_valid``, ``tag_slot`` and ``line_tick`` one cycle earlier than the top's tag registers can, so
+every word was paired with the tags of the word before it. The specification now gives the tag timing with the lane's
+stage table (the tile registers the tags at ``E2`` with the word captured at ``E0``), and the bench drives them so.
+All six tile runs then passed.
+
+The top bench's four reset runs failed::
+
+   ERROR [both_resets] cycle 1304: core reset -3 cycles into a register read: read taken at edge 1292, core reset at
+   edge 1292, response valid from cycle 1302, answered 00 with 44505031, expected SLVERR and 0
+   ERROR [sram_reset] cycle 794: BVALID raised during a core reset (BRESP 00); a cut-off request is answered after the
+   release
+
+Two causes. The bench counted the core reset from the synchronizer's output, two edges before the RTL's core reset,
+which passes two more flops so that the AXI port can close first. And the slave answered OKAY for a request that the
+reset met when the core had already acted on it, and could raise a response inside the reset. The specification now
+gives the four-edge reset latency, and the slave cuts every request that is open when the reset warning arrives: it
+takes the missing half after the release and answers SLVERR, and raises no response until the core is ready again.
+All ten top runs then passed.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - mutants, all
+     - mutants, control
+     - time
+   * - tile
+     - 6 runs pass
+     - 27 of 30 caught
+     - 18 of 20 caught
+     - bench 10 s, mutants 63 s
+   * - top
+     - 10 runs pass, ``FIGURE words_per_ready_cycle 1.0000``
+     - 29 of 30 caught
+     - 19 of 20 caught
+     - bench 36 s, mutants 207 s
+
+Surviving mutants
+=================
+
+Each survivor needs a better test, which is open work:
+
+- tile 0, ``dpp_lane.sv`` line 48, a Booth digit's decode stuck: no coefficient in the vectors has that digit pattern
+  in COEF0's lowest digit.
+- tile 10, ``dpp_bins.sv`` line 100, the bin counter's saturation stuck open: no line reaches 4,095 counts.
+- tile 28, ``dpp_wiener.sv`` line 94, one bit of a negative Booth row: the products that use it stay below the bits that
+  the rounding keeps in the vectors.
+- tile 101 and 102, and top 101, a valid qualifier of a history or pole gate stuck at 1: per-strip state then loads
+  on invalid words, which only a run with ``tag_valid`` gaps shows, and the benches cover one continuous run.
+- top 23, ``dpp_peak.sv`` line 316, an index bit of the late-neighbour select: the top vectors have no candidate pair
+  that needs that select.
+
+The top bench's total of 36 s is close to the 40 s that the sign-off command allows for all runs together.

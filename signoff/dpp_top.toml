@@ -1,0 +1,88 @@
+include = "signoff/dpp_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/dpp_top/1_synth.v"
+odb = "build/dpp_top/6_final.odb"
+gds = "build/dpp_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dpp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dpp_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/dpp_top_capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "dpp_tile"
+lef = "build/dpp_tile/views/dpp_tile.lef"
+gds = "build/dpp_tile/6_final.gds"
+lib = { slow = "build/dpp_tile/views/dpp_tile_slow.lib", typical = "build/dpp_tile/views/dpp_tile_typ.lib", fast = "build/dpp_tile/views/dpp_tile_fast.lib" }
+
+# PORT BUDGETS
+# The specification's budgets hold in functional and capture mode. In shift mode the same budgets
+# stand against the 40 ns shift clock, and the scan ports take a quarter of each mode's period.
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["line_strobe", "frame_strobe"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 7.1]
+output_ns = [0.0, 7.1]
+
+[[timing.port]]
+name = ["axi_phase"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the top's flops by scan flops in the floorplan stage and stitches chains 8 and 9 and the tiles' chains after global placement"
+
+# RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin; the clock unit takes it through a two-flop synchronizer, so the core reset asserts and releases on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset tree is driven straight from rst_n, which the tester changes only while clk is stopped"

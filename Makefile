@@ -41,6 +41,10 @@ tile-bench:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/
 
+.PHONY: four-state
+four-state:
+	tests/four_state/run.sh
+
 # TOP
 # The top's flow adds its own targets, top-ci among them.
 -include flow/top/top.mk
@@ -52,7 +56,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test tile-bench top-ci-fragment tile-place tile-early tile-check
+CI_STEPS = model-test four-state tile-bench top-ci-fragment tile-place tile-early tile-check
 
 ci:
 	@mkdir -p build/ci

@@ -135,7 +135,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - high
      - The phase register and ``axi_phase`` have no reset. The four-state simulation deposits a start value.
      - four-state simulation, top ``core_reset``, ``both_resets``
-     - bench runs pass (run r05); four-state simulation pending
+     - bench runs pass (run r05); four-state reset check passes in CI
    * - S4
      - ``rst_n`` falling as an AXI write to trim word 0x55 moves into the pin registers can capture a mixed address
        such as 0x15 while the enable still captures the write.

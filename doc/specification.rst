@@ -853,7 +853,25 @@ values for the preamplifier's pulse come from the reference model.
    * - ``low_i``, ``high_i``
      - ``low_0`` is also the peak threshold, so it must be the lowest of the four low thresholds.
 
-The values are printed by the model's study script (``python3 model/studies.py``).
+The values are printed by the model's study script (``python3 model/studies.py``). With a preamplifier pole of 0.951
+and 3 LSB of noise the script uses BASE_SHIFT 6, LMS_STEP 8, HOLDOFF 63, TAIL_WINDOW 32, GATE_THR 40 and a smoothing
+filter of unit DC gain.
+
+Known limits of the arithmetic
+------------------------------
+
+These follow from the rules above, and the model shows each of them.
+
+- HOLDOFF has 6 bits, so the baseline gate reopens at most 63 samples after a pulse. A tail of pole 0.951 is still
+  above the noise then, and part of it enters the average. The study reads a raw baseline error of +11 LSB at one
+  photon per 100 samples and +5 LSB at one per 200. After the tail filter the error is scaled by ``1 - p``, about 0.05.
+- B resets to 0. If a strip's quiet level lies above ``GATE_THR / (1 - p)``, ``y2`` stays above the threshold, the
+  hold-off never expires and the baseline never learns. Software should start with GATE_THR at 8191 until B has
+  settled, then lower it.
+- The baseline gate closes only on the positive side (``y2 > GATE_THR``), so negative excursions enter the average.
+- The pole adapts only after candidates, so it converges at a rate set by the photon rate (about 240 us at one photon
+  per 100 samples) and starts again from 0 after every core reset, since learned values are not loaded back.
+- ``b = B >>> 8`` floors, so the subtracted baseline sits on average about 0.5 LSB below B / 256.
 
 
 Verification plan

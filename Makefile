@@ -9,7 +9,7 @@ TILE = $(MAKE) --no-print-directory -f flow/tile/tile.mk THREADS=$(THREADS)
 all: tile-place
 
 # TILE
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-views tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-views tile-check tile-early
 tile-synth:
 	$(TILE) synth
 
@@ -25,6 +25,12 @@ tile-pdn:
 tile-place:
 	$(TILE) place
 
+tile-cts:
+	$(TILE) cts
+
+tile-route:
+	$(TILE) route
+
 tile-views:
 	$(TILE) views
 
@@ -36,7 +42,7 @@ tile-early: tile-place
 
 .PHONY: tile-bench
 tile-bench:
-	signoff run signoff/dpp_tile.toml --only lock,design,bench,mutants --out build/signoff_ci_tile
+	signoff run signoff/dpp_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_tile
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/

@@ -69,4 +69,27 @@ Each survivor needs a better test, which is open work:
 - top 23, ``dpp_peak.sv`` line 316, an index bit of the late-neighbour select: the top vectors have no candidate pair
   that needs that select.
 
+Coverage
+========
+
+``signoff run CONFIG --only coverage`` at commit 882d751:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - tile
+     - 90.2% (267 of 296)
+     - 86.8% (79 of 91), under the 90% bar
+   * - top
+     - 99.1% (834 of 842)
+     - 97.7% (301 of 308)
+
+The tile's missing branches are the reset branches of flops on gated clocks (``if (!rst_n)`` in ``dpp_baseline``,
+``dpp_bins``, ``dpp_peak``, ``dpp_tail``, ``dpp_wiener`` and ``dpp_tile``). The tile bench holds ``rst_n`` low from
+time 0, so those blocks never see a falling edge of the reset. A bench that drops ``rst_n`` after time 0 would cover
+them.
+
 The top bench's total of 36 s is close to the 40 s that the sign-off command allows for all runs together.

@@ -92,7 +92,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 # CI judges the top's sources and bench, and its constraints on the synthesized netlist, where the
 # tile is a black box with its RTL's ports.
 top-ci: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/dpp_top.toml -j $(TOP_THREADS) --only lock,design,bench,mutants --out build/signoff_ci_top
+	signoff run signoff/dpp_top.toml -j $(TOP_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_top
 	signoff run signoff/dpp_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v
 
 # The shared floorplan and scan check, with the top's targets.

@@ -40,7 +40,12 @@
       "+test=strobe",
       "+test=converge",
       "+test=sharing",
-      "+test=feedthrough"
+      "+test=feedthrough",
+      "+test=booth_a",
+      "+test=booth_b",
+      "+test=booth_c",
+      "+test=booth_d",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

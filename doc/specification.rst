@@ -907,6 +907,17 @@ The design review's items are named R1 to R13 and the second review's cases S1 t
    * - ``+test=feedthrough``
      - feedthrough in both directions, neighbour exchange word and timing
      -
+   * - ``+test=booth_a`` to ``booth_d``
+     - four Wiener coefficient pairs that between them use every radix-4 digit pattern, against full-scale steps,
+       alternating signs and spikes; large random words with ``tag_valid`` low before the run, which must leave every
+       per-strip state at its reset value
+     -
+   * - ``+test=saturation``
+     - two strips with a hit on every second sample and no dead time, so that every bin saturates at 4095 in one line
+     -
+
+Words with ``tag_valid`` low before the first valid word are legal input. They leave every per-strip state at its
+reset value, so the run that follows starts from reset.
 
 .. list-table:: Top bench runs
    :header-rows: 1

@@ -3,7 +3,7 @@ r05: benches and mutants on RTL
 ================================
 
 Both benches were written from the specification and the reference model, apart from the RTL. We ran them through
-``signoff run CONFIG --only lock,design,bench,mutants`` at both levels, at commit 9a51201 with ``WIENER_TAPS`` = 3.
+``signoff run CONFIG --only lock,design,bench,mutants`` at both levels, at commit 9a51201 with ``WIENER_TAPS`` = 3, and the tile again after its new runs.
 
 First runs
 ==========
@@ -43,11 +43,16 @@ Results
      - mutants, all
      - mutants, control
      - time
-   * - tile
+   * - tile, first bench
      - 6 runs pass
      - 27 of 30 caught
      - 18 of 20 caught
      - bench 10 s, mutants 63 s
+   * - tile, with the new runs
+     - 11 runs pass
+     - 30 of 30 caught
+     - 20 of 20 caught
+     - bench 13 s, mutants 27 s
    * - top
      - 10 runs pass, ``FIGURE words_per_ready_cycle 1.0000``
      - 29 of 30 caught
@@ -57,22 +62,29 @@ Results
 Surviving mutants
 =================
 
-Each survivor needs a better test, which is open work:
+The first mutant runs left five survivors on the tile and two at the top:
 
-- tile 0, ``dpp_lane.sv`` line 48, a Booth digit's decode stuck: no coefficient in the vectors has that digit pattern
+- tile, ``dpp_lane.sv`` line 48, a Booth digit's decode stuck: no coefficient in the vectors had that digit pattern
   in COEF0's lowest digit.
-- tile 10, ``dpp_bins.sv`` line 100, the bin counter's saturation stuck open: no line reaches 4,095 counts.
-- tile 28, ``dpp_wiener.sv`` line 94, one bit of a negative Booth row: the products that use it stay below the bits that
-  the rounding keeps in the vectors.
-- tile 101 and 102, and top 101, a valid qualifier of a history or pole gate stuck at 1: per-strip state then loads
-  on invalid words, which only a run with ``tag_valid`` gaps shows, and the benches cover one continuous run.
-- top 23, ``dpp_peak.sv`` line 316, an index bit of the late-neighbour select: the top vectors have no candidate pair
+- tile, ``dpp_bins.sv`` line 100, the bin counter's saturation stuck open: no line reached 4,095 counts.
+- tile, ``dpp_wiener.sv`` line 94, one bit of a negative Booth row: the products that use it stayed below the bits
+  that the rounding keeps.
+- tile ``dpp_wiener.sv`` line 31 and ``dpp_peak.sv`` line 106, and top ``dpp_tail.sv`` line 100, a valid qualifier of
+  a history or pole gate stuck at 1: per-strip state then loads on invalid words.
+- top, ``dpp_peak.sv`` line 316, an index bit of the late-neighbour select: the top vectors have no candidate pair
   that needs that select.
+
+The tile bench gained five runs: ``booth_a`` to ``booth_d`` (coefficient pairs that between them use every radix-4
+digit pattern, against full-scale steps and alternating signs, with large random words before the run) and
+``saturation`` (every bin of two strips saturates in one line). The tile then caught all 50 mutants drawn
+(30 of 30 and 20 of 20, one proved equivalent, one set aside), and its bench took 13 s. Each new check was seen to
+fail on a corrupted copy of its vectors. The gate mutants are caught through the random words before the run, which is
+partly chance: on some strips only one run catches them. The top's two survivors were not revisited.
 
 Coverage
 ========
 
-``signoff run CONFIG --only coverage`` at commit 882d751:
+``signoff run CONFIG --only coverage``:
 
 .. list-table::
    :header-rows: 1
@@ -80,16 +92,18 @@ Coverage
    * - level
      - lines
      - branches
-   * - tile
+   * - tile, first run
      - 90.2% (267 of 296)
      - 86.8% (79 of 91), under the 90% bar
+   * - tile, with the reset falling after time 0
+     - 100% (296 of 296)
+     - 100% (91 of 91)
    * - top
      - 99.1% (834 of 842)
      - 97.7% (301 of 308)
 
-The tile's missing branches are the reset branches of flops on gated clocks (``if (!rst_n)`` in ``dpp_baseline``,
-``dpp_bins``, ``dpp_peak``, ``dpp_tail``, ``dpp_wiener`` and ``dpp_tile``). The tile bench holds ``rst_n`` low from
-time 0, so those blocks never see a falling edge of the reset. A bench that drops ``rst_n`` after time 0 would cover
-them.
+The tile's first run missed the reset branches of flops on gated clocks (``if (!rst_n)`` in ``dpp_baseline``,
+``dpp_bins``, ``dpp_peak``, ``dpp_tail``, ``dpp_wiener`` and ``dpp_tile``), because the bench held ``rst_n`` low
+from time 0 and those blocks never saw a falling edge. The bench now lets the reset fall 1 ns after time 0.
 
 The top bench's total of 36 s is close to the 40 s that the sign-off command allows for all runs together.

@@ -4,8 +4,8 @@ module dpp_tile_tb;
 
   import dpp_pkg::*;
 
-  localparam int VECTOR_WORDS = 32768;
-  localparam int MAX_SAMPLES = 2048;
+  localparam int VECTOR_WORDS = 65536;
+  localparam int MAX_SAMPLES = 16384;
   localparam int MAX_MARKS = 128;
   localparam int LATENCY_MAX = 64;         // run cycles, any output against its sample
   localparam int RESET_CYCLES = 6;
@@ -64,6 +64,7 @@ module dpp_tile_tb;
   localparam int H_BASE_TOLERANCE = 45;
   localparam int H_PEDESTAL_ADDR = 46;
   localparam int H_BASE_FROM = 47;
+  localparam int H_GAP_SEED = 48;
   localparam longint MAGIC = 64'h54494C4501;
   localparam int NONE = 'hFF;
 
@@ -238,6 +239,7 @@ module dpp_tile_tb;
   bit          inject_flag [2][MAX_SAMPLES];
   logic [13:0] inject_amp [2][MAX_SAMPLES];
   int          first_candidate [2];
+  int          first_inject [2];
 
   // STIMULUS STATE
   int unsigned seed;
@@ -327,7 +329,10 @@ module dpp_tile_tb;
 
   task automatic load_case(string name);
     string path;
-    path = $sformatf("tests/cases/tile_%s.hex", name);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    path = $sformatf("%s/tile_%s.hex", folder, name);
     for (int index = 0; index < VECTOR_WORDS; index++)
       vector[index] = '0;
     $readmemh(path, vector);
@@ -354,6 +359,10 @@ module dpp_tile_tb;
     end
     pass(C_SETUP);
     $display("vectors %s: %0d samples per strip, %0d line strobes", path, n_samples, n_marks);
+
+    // Each case can draw its own invalid words ahead of the run.
+    if (header(H_GAP_SEED) != 0)
+      void'($urandom(seed + int'(header(H_GAP_SEED))));
 
     end_cycle = RUN_START + n_cycles + DRAIN_CYCLES;
     for (int index = 0; index < n_marks; index++) begin
@@ -387,11 +396,14 @@ module dpp_tile_tb;
           first_candidate[side] = entry[31:0];
       end
       inject_count = header(side == 0 ? H_INJECT_W_COUNT : H_INJECT_E_COUNT);
+      first_inject[side] = -1;
       for (int index = 0; index < inject_count; index++) begin
         logic [63:0] entry;
         entry = word_at(side == 0 ? H_INJECT_W_ADDR : H_INJECT_E_ADDR, index);
         inject_flag[side][entry[31:0]] = 1'b1;
         inject_amp[side][entry[31:0]] = entry[45:32];
+        if (first_inject[side] < 0 || entry[31:0] < first_inject[side])
+          first_inject[side] = entry[31:0];
       end
     end
 
@@ -765,18 +777,15 @@ module dpp_tile_tb;
     for (int side = 0; side < 2; side++) begin
       int measured;
       measured = 1 - side;
-      if (inject_warned[side] || (exchange_known[measured] && exchange_width_known[measured]))
+      if (inject_warned[side] || first_inject[side] < 0
+          || (exchange_known[measured] && exchange_width_known[measured]))
         continue;
-      for (int sample = 0; sample < n_samples; sample++)
-        if (inject_flag[side][sample]) begin
-          if (run_cycle >= 4 * sample) begin
-            inject_warned[side] = 1'b1;
-            fail(C_EXCHANGE, $sformatf("outside candidate of sample %0d on %s cannot be placed: latency of %s unknown",
-                                       sample, side == 0 ? "nbr_w_in" : "nbr_e_in",
-                                       measured == 0 ? "nbr_w_out" : "nbr_e_out"));
-          end
-          break;
-        end
+      if (run_cycle >= 4 * first_inject[side]) begin
+        inject_warned[side] = 1'b1;
+        fail(C_EXCHANGE, $sformatf("outside candidate of sample %0d on %s cannot be placed: latency of %s unknown",
+                                   first_inject[side], side == 0 ? "nbr_w_in" : "nbr_e_in",
+                                   measured == 0 ? "nbr_w_out" : "nbr_e_out"));
+      end
     end
   endtask
 
@@ -823,6 +832,16 @@ module dpp_tile_tb;
   // SAMPLES, TAGS AND STROBES
   int next_mark;
 
+  // Invalid words carry full-scale samples of either sign (at least 1024 LSB), so that any state
+  // loaded from them moves the first results of the run.
+  function automatic logic [11:0] large_code();
+    int value;
+    value = 1024 + int'($urandom_range(1023));
+    if ($urandom_range(1) != 0)
+      value = -value;
+    return 12'(value) ^ 12'h800;
+  endfunction
+
   task automatic drive_samples(int cycle);
     int run_cycle;
     int tag_cycle;
@@ -832,7 +851,7 @@ module dpp_tile_tb;
     if (run_cycle + 1 >= 0 && run_cycle + 1 < n_cycles)
       adc_data = word_at(H_ADC_ADDR, run_cycle + 1);
     else
-      adc_data = 24'($urandom);
+      adc_data = {large_code(), large_code()};
 
     // tags reach the tile one edge after their word, as the top's own tag registers deliver them
     tag_cycle = run_cycle - 1;
@@ -1000,7 +1019,10 @@ module dpp_tile_tb;
   endtask
 
   // MAIN
+  // The reset falls just after time 0, so that flops on gated clocks see a reset event.
   initial begin
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1076,7 +1098,7 @@ module dpp_tile_tb;
     $display("tile bench: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "arith", "pole", "strobe", "converge", "sharing": begin
+      "arith", "pole", "strobe", "converge", "sharing", "booth_a", "booth_b", "booth_c", "booth_d", "saturation": begin
         load_case(test_name);
         if (!finished)
           run_vectors();

@@ -73,6 +73,7 @@ H_POLE_TOLERANCE = 44
 H_BASE_TOLERANCE = 45
 H_PEDESTAL_ADDR = 46
 H_BASE_FROM = 47
+H_GAP_SEED = 48
 HEADER_WORDS = 64
 
 MAGIC = 0x54494C4501
@@ -176,6 +177,7 @@ class Case:
         self.learn_step = 1
         self.inject = {"w": [], "e": []}
         self.converge = None
+        self.gap_seed = 0
 
     def trace(self, strip, name):
         return self.result.trace[strip][name]
@@ -291,6 +293,8 @@ class Case:
             header[H_BASE_TOLERANCE] = self.converge["base_tolerance"]
             header[H_BASE_FROM] = self.converge["base_from"]
             header[H_PEDESTAL_ADDR] = section(self.converge["pedestals"])
+
+        header[H_GAP_SEED] = self.gap_seed
 
         for index, value in enumerate(header):
             memory[index] = value & MASK64
@@ -684,7 +688,123 @@ def case_sharing():
     return case, covered
 
 
-CASE_BUILDERS = (case_arithmetic, case_pole_limits, case_strobe, case_convergence, case_sharing)
+# CASES 6 TO 9: BOOTH DIGITS
+# Each case holds one coefficient pair. Over the four cases every digit position of COEF0 and COEF1
+# takes four patterns, and each coefficient shows all eight digit patterns.
+
+BOOTH_SETS = {"booth_a": (489, -476), "booth_b": (-250, 459), "booth_c": (332, 381), "booth_d": (-461, 238)}
+FIRST_LINE_CYCLE = 40
+
+
+def booth_digits(value):
+    word = (value & 0x3FF) << 1
+    return [(word >> (2 * index)) & 7 for index in range(5)]
+
+
+def check_booth_coverage():
+    for position in range(2):
+        values = [pair[position] for pair in BOOTH_SETS.values()]
+        patterns = {digit for value in values for digit in booth_digits(value)}
+        assert patterns == set(range(8)), (position, sorted(patterns))
+        assert {booth_digits(value)[0] for value in values} == {0, 2, 4, 6}, position
+        for index in range(1, 5):
+            assert len({booth_digits(value)[index] for value in values}) == 4, (position, index)
+        assert max(values) >= 400 and min(values) <= -400, (position, values)
+
+
+def booth_stimulus(rng, n_samples):
+    # Steps, alternating signs, spikes and full-scale noise, so that the products reach every bit
+    values = []
+    level = 0
+    while len(values) < n_samples:
+        kind = rng.randrange(4)
+        length = rng.randint(3, 12)
+        if kind == 0:
+            level = rng.randint(-2047, 2047)
+            values += [level] * length
+        elif kind == 1:
+            amplitude = rng.randint(200, 2047)
+            values += [amplitude if index % 2 == 0 else -amplitude for index in range(length)]
+        elif kind == 2:
+            values += [level + rng.randint(-1800, 1800)] + [level] * length
+        else:
+            values += [rng.randint(-2047, 2047) for _ in range(length)]
+    return [max(model.SAMPLE_MIN, min(model.SAMPLE_MAX, value)) for value in values[:n_samples]]
+
+
+def case_booth(name):
+    # The first two samples of every strip make a small peak that rests on the reset history of the
+    # filter and of the peak finder, so that a history loaded by an invalid word before the run shows up
+    # in the first line. The peaks grow with the strip number, so each strip is suppressed by the one above.
+    rng = random.Random(600 + sorted(BOOTH_SETS).index(name))
+    check_booth_coverage()
+    coef_0, coef_1 = BOOTH_SETS[name]
+    n_samples = 800
+    settings = model.Settings(base_shift=0, lms_step=0, dead_time=1, holdoff=0, tail_window=8, gate_thr=8191,
+                              coef=(coef_0, coef_1, rng.randint(-512, 511), rng.randint(-512, 511)))
+    trims = []
+    for _ in range(N_STRIPS):
+        edges = sorted(rng.sample(range(400, 8000), 5))
+        trims.append([(60, model.WIENER_MAX), (edges[0], edges[2]), (edges[1], edges[3]), (edges[4], model.WIENER_MAX)])
+    strip_values = []
+    for strip in range(N_STRIPS):
+        target = 100 + 25 * strip
+        first = int(round(target * 256 / coef_1))
+        second = -2047 if coef_1 > 0 else 2047
+        values = [first, second, 0, 0] + booth_stimulus(rng, n_samples - 4 - 32) + [0] * 32
+        strip_values.append(values)
+    marks = [-24, FIRST_LINE_CYCLE]
+    while marks[-1] < SLOTS * n_samples - 700:
+        marks.append(marks[-1] + rng.randint(300, 700))
+    marks.append(n_samples * SLOTS + 140)
+    case = Case(name, settings, trims, strip_values, marks)
+    case.learn_step = 4
+    case.gap_seed = rng.randint(1, 0x7FFFFFFF)
+
+    # The first peak must be a candidate on every strip and a hit on the last one only
+    traces = case.result.trace
+    for strip in range(N_STRIPS):
+        assert traces[strip]["cand"][1], (name, strip, traces[strip]["w"][:3])
+        assert traces[strip]["hit"][1] == (strip == N_STRIPS - 1), (name, strip)
+    first_peaks = [traces[strip]["amp"][1] for strip in range(N_STRIPS)]
+    candidates = sum(sum(traces[strip]["cand"]) for strip in range(N_STRIPS))
+    hits = sum(sum(traces[strip]["hit"]) for strip in range(N_STRIPS))
+    saturated = sum(value in (model.WIENER_MIN, model.WIENER_MAX) for strip in range(N_STRIPS)
+                    for value in traces[strip]["w"])
+    return case, {"coef": settings.coef, "first peaks": first_peaks, "candidates": candidates, "hits": hits,
+                  "saturated w": saturated}
+
+
+# CASE 10: BIN SATURATION
+
+def case_saturation():
+    # One strip of each lane peaks every second sample with no dead time, so the first line collects more
+    # than 4095 hits in every bin of these strips.
+    rng = random.Random(1000)
+    n_samples = 8400
+    settings = model.Settings(base_shift=12, lms_step=0, dead_time=0, holdoff=0, tail_window=4, gate_thr=8191,
+                              coef=(480, -60, 0, 0))
+    trims = [[(50, model.WIENER_MAX), (100, model.WIENER_MAX), (-8192, model.WIENER_MAX), (200, 6000)]
+             for _ in range(N_STRIPS)]
+    strip_values = [[0] * n_samples for _ in range(N_STRIPS)]
+    for strip in (1, 6):
+        for sample in range(8, n_samples - 32):
+            amplitude = rng.randint(900, 1500)
+            strip_values[strip][sample] = amplitude if sample % 2 == 0 else -amplitude
+    marks = [-24, SLOTS * (n_samples - 100), n_samples * SLOTS + 140]
+    case = Case("saturation", settings, trims, strip_values, marks)
+    case.learn_step = 64
+    hits = {strip: sum(1 for sample in range(n_samples) if case.trace(strip, "hit")[sample]
+                       and SLOTS * sample + strip % SLOTS < marks[1]) for strip in (1, 6)}
+    for strip in (1, 6):
+        bins, live = model.split_line_word(case.lines[1][strip])
+        assert hits[strip] > model.BIN_MAX and bins == [model.BIN_MAX] * 4, (strip, hits[strip], bins)
+    return case, {"hits in the first line": hits}
+
+
+CASE_BUILDERS = (case_arithmetic, case_pole_limits, case_strobe, case_convergence, case_sharing,
+                 lambda: case_booth("booth_a"), lambda: case_booth("booth_b"), lambda: case_booth("booth_c"),
+                 lambda: case_booth("booth_d"), case_saturation)
 
 
 def main():

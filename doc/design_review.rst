@@ -107,7 +107,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - Exchange registers at the tile edges within 50 ps in the tile tree, and input budgets that model the partner's
        earliest launch, so hold repair adds delay buffers.
      - flat timing at fast
-     - run pending
+     - exchange registers within 39 ps at slow in the tile's trial tree (run r06); flat timing pending
    * - R13
      - Sized on its synthesized area, the tile would be placed at 67 to 70% once the tree and repairs add 15 to 20%.
      - medium

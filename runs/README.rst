@@ -61,6 +61,16 @@ diagnosis and what followed.
      - n/r
      - 7,768 top cells in synthesis
      - die 4064.16 x 1481.76 um, band 37.7%
+   * - r06
+     - tile
+     - detailed route (trial)
+     - -1.00 (global route)
+     - -33.00
+     - +0.033 (fast)
+     - 0
+     - 0 (router)
+     - 25,709 placed
+     - 526,608 um2 of cells
    * - r05
      - both
      - RTL benches and mutants
@@ -72,6 +82,6 @@ diagnosis and what followed.
      - n/r
      - n/r
 
-Cells are counted without buffers and ties. The records are r01_tile_size.rst, r03_tile_place.rst, r04_top_place.rst
-and r05_benches.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+Cells are counted without buffers and ties. The records are r01_tile_size.rst, r03_tile_place.rst, r04_top_place.rst,
+r05_benches.rst and r06_tile_route.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

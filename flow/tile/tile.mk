@@ -69,6 +69,12 @@ INPUTS_pdn = $(TILE_BUILD)/2_2_scan.odb flow/tile/pdn.tcl flow/tile/load.tcl flo
 SETTINGS_pdn = $(SETTINGS)
 INPUTS_place = $(TILE_BUILD)/2_3_pdn.odb flow/tile/place.tcl flow/tile/report.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
 SETTINGS_place = $(SETTINGS)
+INPUTS_cts = $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+SETTINGS_cts = $(SETTINGS)
+INPUTS_grt = $(TILE_BUILD)/4_cts.odb flow/tile/route.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+SETTINGS_grt = $(SETTINGS)
+INPUTS_droute = $(TILE_BUILD)/5_1_grt.odb flow/tile/droute.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+SETTINGS_droute = $(SETTINGS)
 INPUTS_views = $(TILE_BUILD)/3_place.odb flow/tile/write_views.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
 SETTINGS_views = $(SETTINGS)
 
@@ -76,6 +82,9 @@ $(STAMPS)/floorplan.sum: | $(TILE_BUILD)/1_synth.odb
 $(STAMPS)/scan.sum: | $(TILE_BUILD)/2_1_floorplan.odb
 $(STAMPS)/pdn.sum: | $(TILE_BUILD)/2_2_scan.odb
 $(STAMPS)/place.sum: | $(TILE_BUILD)/2_3_pdn.odb
+$(STAMPS)/cts.sum: | $(TILE_BUILD)/3_place.odb
+$(STAMPS)/grt.sum: | $(TILE_BUILD)/4_cts.odb
+$(STAMPS)/droute.sum: | $(TILE_BUILD)/5_1_grt.odb
 $(STAMPS)/views.sum: | $(TILE_BUILD)/3_place.odb
 
 $(TILE_BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -92,6 +101,16 @@ $(TILE_BUILD)/3_place.odb: $(STAMPS)/place.sum
 	grep -E 'GPL-00(4[1-7])|GPL-100[25]|DPL-002[1-3]' $(TILE_BUILD)/logs/place.log > $(TILE_BUILD)/reports/place_congestion.txt
 	$(call run_stage,report,report)
 
+$(TILE_BUILD)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts,cts)
+
+$(TILE_BUILD)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(call run_stage,route,grt)
+	grep -A10 'GRT-0096' $(TILE_BUILD)/logs/grt.log > $(TILE_BUILD)/reports/grt_overflow.txt
+
+$(TILE_BUILD)/5_2_route.odb: $(STAMPS)/droute.sum
+	$(call run_stage,droute,droute)
+
 # One corner a session, because with several corners loaded every view gets the slow corner's
 # clock-to-output.
 TILE_VIEWS = $(TILE_BUILD)/views/dpp_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/views/dpp_tile_$(corner).lib)
@@ -103,12 +122,15 @@ $(TILE_BUILD)/views/dpp_tile.lef: $(STAMPS)/views.sum
 	$(call run_stage,write_views,write_views_fast,VIEW_CORNER=fast)
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place views check early
+.PHONY: synth floorplan scan pdn place cts grt route views check early
 synth: $(TILE_BUILD)/1_synth.odb
 floorplan: $(TILE_BUILD)/2_1_floorplan.odb
 scan: $(TILE_BUILD)/2_2_scan.odb
 pdn: $(TILE_BUILD)/2_3_pdn.odb
 place: $(TILE_BUILD)/3_place.odb
+cts: $(TILE_BUILD)/4_cts.odb
+grt: $(TILE_BUILD)/5_1_grt.odb
+route: $(TILE_BUILD)/5_2_route.odb
 views: $(TILE_BUILD)/views/dpp_tile.lef
 
 check: $(TILE_BUILD)/3_place.odb

@@ -9,7 +9,7 @@ TILE = $(MAKE) --no-print-directory -f flow/tile/tile.mk THREADS=$(THREADS)
 all: tile-place
 
 # TILE
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-views tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-route tile-final tile-views tile-check tile-early
 tile-synth:
 	$(TILE) synth
 
@@ -30,6 +30,9 @@ tile-cts:
 
 tile-route:
 	$(TILE) route
+
+tile-final:
+	$(TILE) final
 
 tile-views:
 	$(TILE) views

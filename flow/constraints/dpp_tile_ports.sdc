@@ -32,11 +32,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {nbr_w_out* nbr_e_out*}]
 # FEEDTHROUGH
 # The readout bus and its ready cross the tile through buffers only. Each direction is bounded
 # pin to pin by the maximum delay, so that the tile's repair spaces the repeaters and the top
-# budgets the rest of the path from its register to its pin. The external delays are zero, so
-# the bound is the tile's own share alone, and the ports stay clocked for their hold check.
+# budgets the rest of the path from its register to its pin. Both ends count from the clock's
+# source, not from the mean arrival: a reference pin would add the tile's insertion delay to the
+# launch side only, and the bound would then hold the buffers to 1.5 ns less that delay. The
+# external delays are zero, so the bound is the tile's own share alone, and the ports stay clocked
+# for their hold check. The whole path, top register to top register, is timed flat.
 set feedthrough_in [get_ports {ft_down_in* ft_up_in}]
 set feedthrough_out [get_ports {ft_down_out* ft_up_out}]
-set_input_delay {*}$outside 0.0 $feedthrough_in
-set_output_delay {*}$outside 0.0 $feedthrough_out
+set_input_delay -clock clk 0.0 $feedthrough_in
+set_output_delay -clock clk 0.0 $feedthrough_out
 set_max_delay 1.5 -from [get_ports ft_down_in*] -to [get_ports ft_down_out*]
 set_max_delay 1.5 -from [get_ports ft_up_in] -to [get_ports ft_up_out]

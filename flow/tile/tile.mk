@@ -75,7 +75,9 @@ INPUTS_grt = $(TILE_BUILD)/4_cts.odb flow/tile/route.tcl flow/tile/load.tcl flow
 SETTINGS_grt = $(SETTINGS)
 INPUTS_droute = $(TILE_BUILD)/5_1_grt.odb flow/tile/droute.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
 SETTINGS_droute = $(SETTINGS)
-INPUTS_views = $(TILE_BUILD)/3_place.odb flow/tile/write_views.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+INPUTS_final = $(TILE_BUILD)/5_2_route.odb flow/tile/final.tcl flow/stream.sh flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+SETTINGS_final = $(SETTINGS)
+INPUTS_views = $(TILE_BUILD)/6_final.odb flow/tile/write_views.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
 SETTINGS_views = $(SETTINGS)
 
 $(STAMPS)/floorplan.sum: | $(TILE_BUILD)/1_synth.odb
@@ -85,7 +87,8 @@ $(STAMPS)/place.sum: | $(TILE_BUILD)/2_3_pdn.odb
 $(STAMPS)/cts.sum: | $(TILE_BUILD)/3_place.odb
 $(STAMPS)/grt.sum: | $(TILE_BUILD)/4_cts.odb
 $(STAMPS)/droute.sum: | $(TILE_BUILD)/5_1_grt.odb
-$(STAMPS)/views.sum: | $(TILE_BUILD)/3_place.odb
+$(STAMPS)/final.sum: | $(TILE_BUILD)/5_2_route.odb
+$(STAMPS)/views.sum: | $(TILE_BUILD)/6_final.odb
 
 $(TILE_BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,floorplan)
@@ -111,6 +114,12 @@ $(TILE_BUILD)/5_1_grt.odb: $(STAMPS)/grt.sum
 $(TILE_BUILD)/5_2_route.odb: $(STAMPS)/droute.sum
 	$(call run_stage,droute,droute)
 
+# Fill, extraction and the GDS, with the kit's cell layouts merged in.
+$(TILE_BUILD)/6_final.odb: $(STAMPS)/final.sum
+	$(call run_stage,final,final)
+	flow/stream.sh dpp_tile $(TILE_BUILD)/gds/6_final.def $(TILE_BUILD)/6_final.gds > $(TILE_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/stream.log; exit 1; }
+
 # One corner a session, because with several corners loaded every view gets the slow corner's
 # clock-to-output.
 TILE_VIEWS = $(TILE_BUILD)/views/dpp_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/views/dpp_tile_$(corner).lib)
@@ -122,7 +131,7 @@ $(TILE_BUILD)/views/dpp_tile.lef: $(STAMPS)/views.sum
 	$(call run_stage,write_views,write_views_fast,VIEW_CORNER=fast)
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place cts grt route views check early
+.PHONY: synth floorplan scan pdn place cts grt route final views check early
 synth: $(TILE_BUILD)/1_synth.odb
 floorplan: $(TILE_BUILD)/2_1_floorplan.odb
 scan: $(TILE_BUILD)/2_2_scan.odb
@@ -131,6 +140,7 @@ place: $(TILE_BUILD)/3_place.odb
 cts: $(TILE_BUILD)/4_cts.odb
 grt: $(TILE_BUILD)/5_1_grt.odb
 route: $(TILE_BUILD)/5_2_route.odb
+final: $(TILE_BUILD)/6_final.odb
 views: $(TILE_BUILD)/views/dpp_tile.lef
 
 check: $(TILE_BUILD)/3_place.odb

@@ -5,8 +5,9 @@ source flow/tile/load.tcl
 # also carry the scan arcs that the top needs in its test modes.
 set corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $::env(VIEW_CORNER)]
 set ::tile_views_without_clock_driver 1
-tile_load 3_place.odb $corner flow/constraints/dpp_tile_flow.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+tile_load 6_final.odb $corner flow/constraints/dpp_tile_flow.sdc
+read_spef $::env(TILE_BUILD)/6_final.spef
 
 set views $::env(TILE_BUILD)/views
 write_timing_model -library_name dpp_tile_$::env(VIEW_CORNER) -cell_name dpp_tile \

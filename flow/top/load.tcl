@@ -45,3 +45,45 @@ proc top_write_report {name text} {
   close $channel
   puts -nonewline $text
 }
+
+# Reads a stage's database with the slow and fast corners loaded, for repair at both.
+proc top_load_corners {database {constraints flow/constraints/dpp_top_flow.sdc}} {
+  define_corners slow fast
+  foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${cells}.lib
+    foreach sram $::env(TOP_SRAMS) {
+      read_liberty -corner $corner $::env(TOP_SRAM_DIR)/lib/${sram}_${memories}.lib
+    }
+    read_liberty -corner $corner $::env(TOP_TILE_LIB_[string toupper $corner])
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(TOP_DONT_USE)
+}
+
+# The clock arrival at a pin, in ns, as {slow fast}: the mean of its early and late rising arrival.
+proc top_clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [list [expr {[dict get $found clk slow] * 1e9}] [expr {[dict get $found clk fast] * 1e9}]]
+}
+
+# The tile's mean register latency behind its clock pin, {slow ns fast ns}, written with its views.
+proc tile_latency_file_read {path} {
+  set channel [open $path]
+  set latency [string trim [read $channel]]
+  close $channel
+  if {![dict exists $latency slow] || ![dict exists $latency fast]} {
+    error "$path holds no slow and fast latency"
+  }
+  return $latency
+}
+
+proc top_read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}

@@ -11,7 +11,9 @@ TOP_SCRIPTS = flow/top/load.tcl flow/top/top.mk flow/top/config.mk
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_TILE_VIEWS ?= build/dpp_tile/views
-TOP_TILE_FILES = $(TOP_TILE_VIEWS)/dpp_tile.lef $(foreach corner,slow typ fast,$(TOP_TILE_VIEWS)/dpp_tile_$(corner).lib)
+TOP_TILE_FILES = $(TOP_TILE_VIEWS)/dpp_tile.lef $(foreach corner,slow typ fast,$(TOP_TILE_VIEWS)/dpp_tile_$(corner).lib) \
+  $(TOP_TILE_VIEWS)/dpp_tile_latency.txt
+TOP_TILE_GDS ?= build/dpp_tile/6_final.gds
 
 # The kit's list of cells that the flow may not add.
 TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -19,7 +21,8 @@ TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
   TOP_SRAMS="$(TOP_SRAMS)" TOP_DONT_USE="$(TOP_DONT_USE)" TOP_TILE_LEF=$(TOP_TILE_VIEWS)/dpp_tile.lef \
   TOP_TILE_LIB_SLOW=$(TOP_TILE_VIEWS)/dpp_tile_slow.lib TOP_TILE_LIB_TYP=$(TOP_TILE_VIEWS)/dpp_tile_typ.lib \
-  TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/dpp_tile_fast.lib QT_QPA_PLATFORM=offscreen
+  TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/dpp_tile_fast.lib TOP_TILE_LATENCY=$(TOP_TILE_VIEWS)/dpp_tile_latency.txt \
+  QT_QPA_PLATFORM=offscreen
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # ORFS runs in a clean environment, so that no other level's exported flow settings reach it.
@@ -56,9 +59,19 @@ TOP_INPUTS_floorplan = $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIP
 TOP_INPUTS_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 
+TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
+  $(TOP_TILE_FILES) $(TOP_TILE_GDS)
+
 $(TOP_STAMPS)/floorplan.sum: | $(TOP_BUILD)/1_synth.v
 $(TOP_STAMPS)/pdn.sum: | $(TOP_BUILD)/2_floorplan.odb
 $(TOP_STAMPS)/place.sum: | $(TOP_BUILD)/3_pdn.odb
+$(TOP_STAMPS)/cts.sum: | $(TOP_BUILD)/4_place.odb
+$(TOP_STAMPS)/grt.sum: | $(TOP_BUILD)/5_cts.odb
+$(TOP_STAMPS)/droute.sum: | $(TOP_BUILD)/5_1_grt.odb
+$(TOP_STAMPS)/final.sum: | $(TOP_BUILD)/5_2_route.odb
 
 # SYNTHESIS
 # Only the netlist is taken from ORFS: the tile is a black box, so synthesis needs no tile views.
@@ -82,12 +95,38 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
 	$(call top_stage,place)
 	$(call top_stage,report)
 
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(call top_stage,cts)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
+	$(call top_stage,route)
+	grep -A10 'GRT-0096' $(TOP_BUILD)/logs/route.log > $(TOP_BUILD)/reports/grt_overflow.txt
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/droute.sum
+	$(call top_stage,droute)
+
+# Fill, extraction and the GDS, with the tiles' and memories' layouts merged in.
+TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(sram).lef)
+TOP_SRAM_GDS = $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/gds/$(sram).gds)
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sum
+	$(call top_stage,final)
+	flow/stream.sh dpp_top $(TOP_BUILD)/gds/6_final.def $(TOP_BUILD)/6_final.gds \
+	  $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dpp_tile.lef -- $(TOP_SRAM_GDS) $(TOP_TILE_GDS) > $(TOP_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }
+	klayout -zz -r flow/top/picture.py -rd def_file=$(TOP_BUILD)/gds/6_final.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dpp_tile.lef" \
+	  -rd out=$(TOP_BUILD)/reports/final.png -rd width=1600 > $(TOP_BUILD)/logs/picture.log 2>&1
+
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-place top-ci top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-ci top-check
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
 
 # CI judges the top's sources and bench, and its constraints on the synthesized netlist, where the
 # tile is a black box with its RTL's ports.

@@ -82,15 +82,61 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# PROJECT CHECKS
+# What the sign-off command does not measure: flat timing across the hierarchy, pin alignment,
+# utilization and hold buffer area, scan shift and the four-state reset check. Each has a negative
+# run that must fail on a spoiled input.
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: flat-timing flat-negative physical-check physical-negative scan-shift scan-negative
+flat-timing:
+	flow/checks/flat_timing.sh slow
+	flow/checks/flat_timing.sh fast
+
+flat-negative:
+	flow/checks/flat_timing.sh slow --negative
+
+physical-check:
+	$(OPENROAD_RUN) flow/checks/physical.tcl
+
+physical-negative:
+	flow/checks/physical_negative.sh
+
+scan-shift:
+	tests/scan/run.sh
+
+scan-negative:
+	tests/scan/run.sh --negative
+
 # SIGN-OFF
-# Runs every level's full sign-off on what the flow builds so far. The routed tile and top do not
-# exist yet, so this fails on them until the later stages are written.
-signoff: tile-place tile-views tile-check
-	@missing=0; \
-	for file in build/dpp_tile/6_final.odb build/dpp_tile/6_final.gds; do \
-	  test -f $$file || { echo "missing: $$file (no stage builds it yet)"; missing=1; }; \
+# Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
+# step runs even after a failure, and the summary lists them all.
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
+  scan-shift scan-negative four-state tile-check top-check
+
+.PHONY: signoff signoff-build signoff-tile signoff-top
+signoff-build:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top-final
+
+signoff-tile:
+	signoff run signoff/dpp_tile.toml -j $(THREADS) --out build/signoff/dpp_tile
+
+signoff-top:
+	signoff run signoff/dpp_top.toml -j $(THREADS) --out build/signoff/dpp_top
+
+signoff: signoff-build
+	@mkdir -p build/signoff
+	@rm -f build/signoff/steps.txt
+	@failed=0; passed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  tail -3 build/signoff/$$step.log; \
+	  echo "$$step $$result in $$(( $$(date +%s) - start )) s" >> build/signoff/steps.txt; \
 	done; \
-	signoff run signoff/dpp_tile.toml || missing=1; \
-	if [ -f signoff/dpp_top.toml ]; then signoff run signoff/dpp_top.toml || missing=1; \
-	else echo "missing: signoff/dpp_top.toml"; missing=1; fi; \
-	test $$missing -eq 0
+	echo "=== steps"; cat build/signoff/steps.txt; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -363,8 +363,13 @@ proc macros {count args} {
     if {[microns $least] < [dict get $options -halo_um]} {
       fail [format "macro %s has a halo of %.1f um, expected %.1f" $name [microns $least] [dict get $options -halo_um]]
     }
+    # A dbBox has no overlap method, so the boxes are compared by their edges. Macros that only
+    # touch do not overlap.
     foreach other $found {
-      if {$other ne $inst && [[$other getBBox] overlaps $box] && [$inst getName] < [$other getName]} {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [string compare $name [$other getName]] < 0 \
+          && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
         fail "macros $name and [$other getName] overlap"
       }
     }

@@ -66,6 +66,14 @@ name = ["scan_out*"]
 modes = ["func", "capture"]
 output_ns = [0.0, 1.78]
 
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_coef[20]", "cfg_coef[21]", "cfg_coef[22]", "cfg_coef[23]", "cfg_coef[24]", "cfg_coef[25]", "cfg_coef[26]",
+  "cfg_coef[27]", "cfg_coef[28]", "cfg_coef[29]", "cfg_coef[30]", "cfg_coef[31]", "cfg_coef[32]", "cfg_coef[33]",
+  "cfg_coef[34]", "cfg_coef[35]", "cfg_coef[36]", "cfg_coef[37]", "cfg_coef[38]", "cfg_coef[39]"]
+reason = "the shaping filter is built with three taps, which use only the first two symmetric coefficients (cfg_coef[19:0]); the port keeps all four so that the register map is the same for any tap count"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -13,11 +13,47 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TILE_BUILD)/reports
 
+# DANGLING TIES
+# The scan outputs are tied low in the RTL, and the chains take the ports over, which leaves each
+# tie cell driving a net of its own that has no load.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "dangling tie cells removed: $removed"
+
 # FILL
 # Fill cells only: the kit's decap cells break Metal1 rules beside routed cells.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+
+# OUTPUTS
+# Written before extraction, which drops the router's minimum-area patches from the wires.
+write_db $::env(TILE_BUILD)/6_final.odb
+file mkdir $::env(TILE_BUILD)/gds
+write_def $::env(TILE_BUILD)/gds/6_final.def
+write_verilog $::env(TILE_BUILD)/6_final.v
 
 # EXTRACTION
 # The flow's own extraction rules, for the stage report and the views; the sign-off command
@@ -85,8 +121,3 @@ report_checks -path_delay min -group_path_count 5 -format end > $reports/final_h
 report_checks -path_delay max -fields {slew cap fanout} > $reports/final_worst_path.txt
 save_image -width 800 $reports/final.png
 
-# OUTPUTS
-write_db $::env(TILE_BUILD)/6_final.odb
-file mkdir $::env(TILE_BUILD)/gds
-write_def $::env(TILE_BUILD)/gds/6_final.def
-write_verilog $::env(TILE_BUILD)/6_final.v

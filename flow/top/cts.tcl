@@ -150,11 +150,167 @@ proc mean_of {pairs index} {
 lassign [register_latency] register_slow register_fast
 set tile_arrivals [tile_register_latency $tiles $tile_latency]
 set tile_slow [mean_of $tile_arrivals 0]
-foreach name [concat [lmap step [lsort -integer [lsort -unique [lmap n [get_cells tile_clock_spine_*] {lindex [split [get_name $n] _] end}]]] {format tile_clock_spine_%d $step}] tile_clock_root tile_clock_west_half tile_clock_west_pair tile_clock_leg_0] {
-  puts "arrival at $name/X: [top_clock_arrival $name/X]"
-}
 puts [format "before balancing: top registers %.3f ns, tile registers %.3f ns at slow" $register_slow $tile_slow]
 
+# GATED BRANCHES
+# The tree builder balances each clock gate's branch with delay buffers ahead of the gate, and put
+# 29 of them ahead of the AXI clock gate, which left the AXI registers 1.2 ns behind the others.
+# A gate whose registers' mean lies more than 0.15 ns from the registers' mean is moved onto the
+# ungated net whose arrival puts them nearest to it, within 400 um, and the buffers left without a
+# load are removed.
+
+# A net of the ungated tree reaches the clock pin through buffers alone.
+proc ungated {net} {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc clock_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr sinks
+      }
+    }
+    # The tiles' trunk is theirs alone.
+    if {$driver eq "" || $sinks >= 8 || [string match tile_clock_* [[$driver getInst] getName]] || ![ungated $net]} {
+      continue
+    }
+    set arrival [lindex [top_clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] 0]
+    lappend found [list $net [$driver getInst] $arrival]
+  }
+  return $found
+}
+
+# The ungated net within a radius whose driver's arrival, with 50 ps of wire, lies nearest a wanted
+# arrival at the slow corner.
+proc nearest_clock_net {pin_x pin_y wanted radius} {
+  set best ""
+  set best_offset 1e9
+  foreach candidate [clock_nets] {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] x y
+    if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $radius} {
+      continue
+    }
+    if {abs($arrival + 0.05 - $wanted) < $best_offset} {
+      set best $net
+      set best_offset [expr {abs($arrival + 0.05 - $wanted)}]
+    }
+  }
+  return $best
+}
+
+# The clock pins of the registers and memories behind a gate's output, through buffers and gates.
+proc gated_sinks {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || ($master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "A_CLK"} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+set moved_gates 0
+foreach gate [top_instances_of sg13g2_slgcp_1] {
+  set clock_pin [$gate findITerm CLK]
+  if {![ungated [$clock_pin getNet]]} {
+    continue
+  }
+  set sinks [gated_sinks $gate]
+  if {![llength $sinks]} {
+    continue
+  }
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex [top_clock_arrival $sink] 0]}]
+  }
+  set offset [expr {$total / [llength $sinks] - $register_slow}]
+  if {abs($offset) <= 0.15} {
+    continue
+  }
+  set gate_arrival [lindex [top_clock_arrival [$gate getName]/CLK] 0]
+  set wanted [expr {$gate_arrival - $offset}]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best [nearest_clock_net $pin_x $pin_y $wanted 400.0]
+  if {$best eq ""} {
+    puts "gate [$gate getName] is [format %.3f $offset] ns off and has no net to move to"
+    continue
+  }
+  puts [format "gate %s: registers %.3f ns off the mean, clock pin moved to %s" [$gate getName] $offset [$best getName]]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved_gates
+  estimate_parasitics -placement
+}
+puts "gates moved: $moved_gates, buffers removed: [remove_unloaded_buffers]"
+estimate_parasitics -placement
+lassign [register_latency] register_slow register_fast
+
+# DELAY CHAIN
+set tile_arrivals [tile_register_latency $tiles $tile_latency]
+set tile_slow [mean_of $tile_arrivals 0]
 set delay_cells 0
 set chain_x [expr {$die_width - 30.0}]
 for {set round 0} {$round < 40} {incr round} {
@@ -189,48 +345,11 @@ puts [format "after %d delay cells: top registers %.3f ns, tile registers %.3f n
 # registers' mean, among those within 300 um of its clock pin with room under the fanout limit.
 # The early clock gives the macro's read path the time, and takes part of its 0.95 ns write hold.
 set memory_advance 0.3
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr sinks
-    }
-  }
-  if {$driver eq "" || $sinks >= 8 || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
-  }
-  set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set found [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise 1]
-  if {![dict exists $found clk]} {
-    continue
-  }
-  lappend candidates [list $net [$driver getInst] [expr {[dict get $found clk slow] * 1e9}]]
-}
+
 foreach memory $memories {
   set pin [$memory findITerm A_CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_offset 1e9
-  foreach candidate $candidates {
-    lassign $candidate net driver arrival
-    lassign [$driver getLocation] x y
-    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    if {$distance > 300.0} {
-      continue
-    }
-    set offset [expr {abs($arrival + 0.05 - ($register_slow - $memory_advance))}]
-    if {$offset < $best_offset} {
-      set best $net
-      set best_offset $offset
-    }
-  }
+  set best [nearest_clock_net $pin_x $pin_y [expr {$register_slow - $memory_advance}] 300.0]
   if {$best eq ""} {
     error "no clock net near memory [$memory getName]"
   }
@@ -240,11 +359,13 @@ foreach memory $memories {
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which exists only once the tree is built.
+# Hold is repaired afterwards in sessions of one corner each: with both loaded, the AXI clock's
+# latency at the fast corner is the slow one, and the repair chased 2 ns hold misses that do not
+# exist, with 5 delay cells of 0.64 ns on paths that then missed setup by 1.8 ns.
 read_sdc $constraints
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.05 -verbose
 
 # DETAILED PLACEMENT
 detailed_placement

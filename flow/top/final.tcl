@@ -11,6 +11,13 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+# OUTPUTS
+# Written before extraction, which drops the router's minimum-area patches from the wires.
+write_db $::env(TOP_BUILD)/6_final.odb
+file mkdir $::env(TOP_BUILD)/gds
+write_def $::env(TOP_BUILD)/gds/6_final.def
+write_verilog $::env(TOP_BUILD)/6_final.v
+
 # EXTRACTION
 # The flow's own extraction rules, for the stage report and flat timing; the sign-off command
 # extracts again with its own corners.
@@ -40,8 +47,3 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports/final_s
 report_checks -path_delay min -group_path_count 5 -format end > $reports/final_hold.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/final_worst_path.txt
 
-# OUTPUTS
-write_db $::env(TOP_BUILD)/6_final.odb
-file mkdir $::env(TOP_BUILD)/gds
-write_def $::env(TOP_BUILD)/gds/6_final.def
-write_verilog $::env(TOP_BUILD)/6_final.v

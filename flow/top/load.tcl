@@ -67,7 +67,18 @@ proc top_load_corners {database {constraints flow/constraints/dpp_top_flow.sdc}}
 proc top_clock_arrival {pin_name} {
   set pin [get_pins $pin_name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [list [expr {[dict get $found clk slow] * 1e9}] [expr {[dict get $found clk fast] * 1e9}]]
+  if {![dict size $found]} {
+    # Arrivals are found lazily, so after an edit of the tree they are brought up to date first.
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  }
+  if {![dict size $found]} {
+    error "no clock arrives at $pin_name"
+  }
+  # A register behind the AXI clock gate is timed by the generated clock, whose arrival also counts
+  # from the clock pin.
+  set clock [expr {[dict exists $found clk] ? "clk" : [lindex [dict keys $found] 0]}]
+  return [list [expr {[dict get $found $clock slow] * 1e9}] [expr {[dict get $found $clock fast] * 1e9}]]
 }
 
 # The tile's mean register latency behind its clock pin, {slow ns fast ns}, written with its views.

@@ -28,11 +28,11 @@ foreach tile [top_instances_of dpp_tile] {
       continue
     }
     lassign [$pin getAvgXY] found x y
-    if {$y < [$box yMax]} {
+    if {$y < [$box yMax] - round(2.0 * $dbu)} {
       continue
     }
     if {[$pin isInputSignal]} {
-      add_diode $net $x [expr {$y + round(2.0 * $dbu)}]
+      add_diode $net $x [expr {[$box yMax] + round(2.0 * $dbu)}]
     } else {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
@@ -49,10 +49,12 @@ global_connect
 
 # LAYERS
 # Signals use Metal2 to Metal5; the grid owns TopMetal1 and TopMetal2 and the Metal5 stripes over
-# the memories.
+# the memories. The lower layers keep 70% of their tracks, as in the placement estimate: all the
+# top's wiring shares the north strip, and the tile's heavier adjustment of 0.65 on Metal2 left
+# overflow that 12 rip-up passes did not clear.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -65,9 +67,10 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
+# Setup only: hold was repaired after the tree one corner at a time, because with both corners
+# loaded the AXI clock's latency at the fast corner is the slow one.
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -9,9 +9,9 @@ supply_pins TopMetal2 {VDD VSS}
 
 # MACROS AND KEEP-OUTS
 # Four tiles and six memories, all R0. The keep-outs are the three tile channels, the two pin
-# channels and the pin channel east of the trim and learned memories.
+# channels, the pin channel east of the trim and learned memories and the corridor between them.
 macros 10 -orientations {R0}
-keepouts 6
+keepouts 7
 
 # FLOW SETTINGS
 setting PLATFORM ihp-sg13g2

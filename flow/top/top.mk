@@ -34,13 +34,13 @@ TOP_ORFS_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TERM=xterm TMPDIR=/tmp PDK_RO
 # Runs one of the top's Tcl stages with its log, and fails on a constraint that matches nothing.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	@echo "top stage $(1) started $$(date +%T)"
+	@echo "top stage $(or $(2),$(1)) started $$(date +%T)"
 	@start=$$(date +%s); \
-	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	echo "top stage $(1) took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(1)_time.txt; \
-	if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/logs/$(1).log; echo "top stage $(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; fi
-	@if grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\].*(not found|matched nothing|unconnected)' $(TOP_BUILD)/logs/$(1).log; then \
-	  echo "top stage $(1): a constraint or connection is missing"; exit 1; fi
+	$(3) $(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(or $(2),$(1)).log 2>&1; status=$$?; \
+	echo "top stage $(or $(2),$(1)) took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(or $(2),$(1))_time.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/logs/$(or $(2),$(1)).log; echo "top stage $(or $(2),$(1)) failed, see $(TOP_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; fi
+	@if grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\].*(not found|matched nothing|unconnected)' $(TOP_BUILD)/logs/$(or $(2),$(1)).log; then \
+	  echo "top stage $(or $(2),$(1)): a constraint or connection is missing"; exit 1; fi
 endef
 
 # CONTENT STAMPS
@@ -59,7 +59,7 @@ TOP_INPUTS_floorplan = $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIP
 TOP_INPUTS_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 
-TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
@@ -95,8 +95,11 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
 	$(call top_stage,place)
 	$(call top_stage,report)
 
+# Hold is repaired one corner a session, slow first.
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(call top_stage,cts)
+	$(call top_stage,hold,hold_slow,HOLD_CORNER=slow)
+	$(call top_stage,hold,hold_fast,HOLD_CORNER=fast)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	$(call top_stage,route)

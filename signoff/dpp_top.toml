@@ -67,6 +67,17 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# CONSTANT AND UNUSED PINS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, and address bits [1:0] are ignored (interface specification, section Registers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

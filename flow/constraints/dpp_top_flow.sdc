@@ -9,3 +9,9 @@ source flow/constraints/dpp_top_ports.sdc
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 2.0 $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
+
+# SLEW
+# The kit's cells allow 2.5 ns, so without a tighter bound the repair leaves the long wires from the
+# tiles' outputs to the top's registers unbuffered, at 1.5 ns of slew and a 1 ns setup miss. This
+# bound is the flow's alone; the sign-off modes hold the kit's limits.
+set_max_transition 0.75 [current_design]

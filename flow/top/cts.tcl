@@ -25,8 +25,10 @@ proc add_buffer {name master input output x y} {
   return $cell
 }
 
+# A net takes its driver's name with _net added: with a net and an instance of one name, the SPEF
+# reader takes the net's nodes for the instance's pins.
 proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -339,6 +341,65 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts [format "after %d delay cells: top registers %.3f ns, tile registers %.3f ns at slow" \
   $delay_cells $register_slow $tile_slow]
+
+# LATE GATES
+# A gate whose registers still lie more than 0.3 ns behind the mean had no earlier net near it.
+# It gets a buffer chain of its own from the clock pin: four repeaters along the way, then buffers
+# at the gate until its clock arrives early enough. This served the AXI clock gate, whose branch
+# holds two levels of gating.
+proc gate_offset {gate mean} {
+  set sinks [gated_sinks $gate]
+  if {![llength $sinks]} {
+    return 0.0
+  }
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex [top_clock_arrival $sink] 0]}]
+  }
+  return [expr {$total / [llength $sinks] - $mean}]
+}
+
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set late_gates 0
+foreach gate [top_instances_of sg13g2_slgcp_1] {
+  set clock_pin [$gate findITerm CLK]
+  if {![ungated [$clock_pin getNet]]} {
+    continue
+  }
+  set offset [gate_offset $gate $register_slow]
+  if {$offset <= 0.3} {
+    continue
+  }
+  set wanted [expr {[lindex [top_clock_arrival [$gate getName]/CLK] 0] - $offset}]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  $clock_pin disconnect
+  set previous $port_net
+  for {set step 0} {$step < 4} {incr step} {
+    set fraction [expr {($step + 0.5) / 4.0}]
+    set net [add_net late_gate_${late_gates}_$step]
+    add_buffer late_gate_${late_gates}_$step sg13g2_buf_8 $previous $net \
+      [microns [expr {$port_x + $fraction * ($gate_x - $port_x)}]] [microns [expr {$port_y + $fraction * ($gate_y - $port_y)}]]
+    set previous $net
+  }
+  $clock_pin connect $previous
+  estimate_parasitics -placement
+  set added 0
+  while {$added < 40} {
+    set arrival [lindex [top_clock_arrival [$gate getName]/CLK] 0]
+    if {$arrival >= $wanted - 0.06} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [microns $gate_x] [microns $gate_y]] -buffer_name late_gate_${late_gates}_delay \
+      -net_name late_gate_${late_gates}_delay_net
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "gate %s: %.3f ns behind, now fed from the clock pin through %d buffers, off by %.3f ns" \
+    [$gate getName] $offset [expr {4 + $added}] [gate_offset $gate $register_slow]]
+  incr late_gates
+}
 
 # MEMORY CLOCKS
 # Each memory hangs on the register tree's net whose arrival lies nearest to 0.3 ns before the

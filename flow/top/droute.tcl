@@ -41,6 +41,7 @@ set report [open $reports/droute.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+save_image -width 1600 $reports/route.png
 
 if {$violations > 0 || $unrouted > 0} {
   write_db $::env(TOP_BUILD)/5_2_route_failed.odb

@@ -60,7 +60,7 @@ TOP_INPUTS_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 
 TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
-TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
   $(TOP_TILE_FILES) $(TOP_TILE_GDS)
@@ -98,12 +98,14 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
 # Hold is repaired one corner a session, slow first.
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(call top_stage,cts)
-	$(call top_stage,hold,hold_slow,HOLD_CORNER=slow)
-	$(call top_stage,hold,hold_fast,HOLD_CORNER=fast)
+	$(call top_stage,hold,hold_slow,HOLD_CORNER=slow HOLD_DATABASE=5_cts.odb)
+	$(call top_stage,hold,hold_fast,HOLD_CORNER=fast HOLD_DATABASE=5_cts.odb)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	$(call top_stage,route)
 	grep -A10 'GRT-0096' $(TOP_BUILD)/logs/route.log > $(TOP_BUILD)/reports/grt_overflow.txt
+	$(call top_stage,hold,grt_hold_slow,HOLD_CORNER=slow HOLD_DATABASE=5_1_grt.odb)
+	$(call top_stage,hold,grt_hold_fast,HOLD_CORNER=fast HOLD_DATABASE=5_1_grt.odb)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/droute.sum
 	$(call top_stage,droute)
@@ -116,9 +118,6 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sum
 	flow/stream.sh dpp_top $(TOP_BUILD)/gds/6_final.def $(TOP_BUILD)/6_final.gds \
 	  $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dpp_tile.lef -- $(TOP_SRAM_GDS) $(TOP_TILE_GDS) > $(TOP_BUILD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }
-	klayout -zz -r flow/top/picture.py -rd def_file=$(TOP_BUILD)/gds/6_final.def \
-	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dpp_tile.lef" \
-	  -rd out=$(TOP_BUILD)/reports/final.png -rd width=1600 > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-ci top-check

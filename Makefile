@@ -89,12 +89,19 @@ ci:
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: flat-timing flat-negative physical-check physical-negative scan-shift scan-negative
+# Flat timing reads the sign-off command's own extraction of each level, at maximum RC for the slow
+# corner and minimum RC for the fast one; the flow's single extraction is nominal.
+FLAT_SPEF = FLAT_TOP_SPEF=build/signoff/dpp_top/parasitics/$(1).spef \
+  FLAT_TILE_SPEF=build/signoff/dpp_tile/parasitics/$(1).spef
+
 flat-timing:
-	flow/checks/flat_timing.sh slow
-	flow/checks/flat_timing.sh fast
+	@status=0; \
+	$(call FLAT_SPEF,slow_1p08V_125C) flow/checks/flat_timing.sh slow || status=1; \
+	$(call FLAT_SPEF,fast_1p32V_m40C) flow/checks/flat_timing.sh fast || status=1; \
+	test $$status -eq 0
 
 flat-negative:
-	flow/checks/flat_timing.sh slow --negative
+	$(call FLAT_SPEF,fast_1p32V_m40C) flow/checks/flat_timing.sh fast --negative
 
 physical-check:
 	$(OPENROAD_RUN) flow/checks/physical.tcl

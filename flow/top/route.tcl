@@ -78,6 +78,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
+# A jumper from the antenna repair drops the global routes, and they are then routed again.
+if {![grt::have_routes]} {
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+}
 check_antennas -report_file $reports/grt_antennas.txt
 estimate_parasitics -global_routing
 

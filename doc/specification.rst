@@ -708,6 +708,23 @@ tree whose four leaves are the tiles' clock pins. Each tile's own tree is built 
 The top's own registers and SRAMs, and the AXI clock gate with its registers, get a separate tree balanced to the
 tiles' mean register latency.
 
+The top's clock tree stage (``flow/top/cts.tcl``) builds this in steps:
+
+- The tiles and the SRAMs come off the clock net, and the tree builder makes the register tree alone.
+- The tiles get an H trunk of ``sg13g2_buf_8`` in the pin channel above them: a spine from the east pin to the middle
+  of the row, two equal branches and four equal legs to the tiles' clock pins.
+- A clock gate whose registers lie more than 0.15 ns from the registers' mean moves onto the ungated net, within
+  400 um, that brings them nearest to it. A gate that is still more than 0.3 ns late is fed from the clock pin by a
+  buffer chain of its own. The AXI clock gate needs this, because its branch holds two levels of gating.
+- A delay chain ahead of the register tree brings the top's mean register arrival to the tiles' clock pin arrival
+  plus the tile's own mean latency, which the tile's final stage writes beside its views.
+- Each SRAM hangs on the register tree net whose arrival lies nearest to 0.3 ns before the registers' mean, within
+  300 um of its clock pin. The early clock adds to the read path and takes part of the 0.95 ns write hold.
+
+Hold is repaired in sessions with one corner loaded, after the tree and again after global route. With both corners
+loaded, the timer gives the AXI clock the slow corner's latency at the fast corner too, and the repair then chases
+hold misses that do not exist.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20

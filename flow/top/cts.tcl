@@ -346,7 +346,7 @@ puts [format "after %d delay cells: top registers %.3f ns, tile registers %.3f n
 # A gate whose registers still lie more than 0.3 ns behind the mean had no earlier net near it.
 # It gets a buffer chain of its own from the clock pin: four repeaters along the way, then buffers
 # at the gate until its clock arrives early enough. This served the AXI clock gate, whose branch
-# holds two levels of gating.
+# holds two levels of gating. Delay cells take the bulk of the delay, and buffers the last 0.8 ns.
 proc gate_offset {gate mean} {
   set sinks [gated_sinks $gate]
   if {![llength $sinks]} {
@@ -390,7 +390,9 @@ foreach gate [top_instances_of sg13g2_slgcp_1] {
     if {$arrival >= $wanted - 0.06} {
       break
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+    # Delay cells while much is missing, so that few cells crowd the gate's surroundings.
+    set cell [expr {$wanted - $arrival > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
       -location [list [microns $gate_x] [microns $gate_y]] -buffer_name late_gate_${late_gates}_delay \
       -net_name late_gate_${late_gates}_delay_net
     incr added

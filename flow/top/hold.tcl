@@ -8,11 +8,7 @@ set ::clock_tree_built 1
 top_load $database $corner flow/constraints/dpp_top_flow.sdc
 set routed [grt::have_routes]
 if {$routed} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  top_routing_layers
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -98,3 +98,15 @@ proc top_read_text {path} {
   close $channel
   return $text
 }
+
+# Signals use Metal2 to Metal5; the grid owns TopMetal1 and TopMetal2 and the Metal5 stripes over
+# the memories. All the top's wiring shares the north strip, so the lower layers keep most of
+# their tracks: the tile's 0.65 on Metal2 left overflow that 12 rip-up passes did not clear, and
+# 0.3 on Metal3 left one gcell over at a memory's pin row once the slew bound added buffers.
+proc top_routing_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}

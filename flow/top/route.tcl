@@ -44,19 +44,28 @@ foreach tile [top_instances_of dpp_tile] {
   }
 }
 puts "tile antenna diodes: $diodes"
+
+# PORT TIES
+# An output port that the RTL ties to a constant is driven by a tie cell, which the placer may
+# leave far from the port; the wire's slew then breaks the limit. The cell moves beside its port.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$port getFirstPinLocation] found x y
+      set die [$block getDieArea]
+      [$iterm getInst] setLocation [expr {min($x, [$die xMax] - round(10.0 * $dbu))}] $y
+    }
+  }
+}
 detailed_placement
 global_connect
 
 # LAYERS
-# Signals use Metal2 to Metal5; the grid owns TopMetal1 and TopMetal2 and the Metal5 stripes over
-# the memories. The lower layers keep 70% of their tracks, as in the placement estimate: all the
-# top's wiring shares the north strip, and the tile's heavier adjustment of 0.65 on Metal2 left
-# overflow that 12 rip-up passes did not clear.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+top_routing_layers
 
 # GLOBAL ROUTE
 set congestion_reports [list $reports/grt_congestion.rpt $reports/grt_congestion_repair.rpt]

@@ -119,9 +119,9 @@ scan-negative:
 # Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
 # step runs even after a failure, and the summary lists them all.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
-  scan-shift scan-negative four-state tile-check top-check
+  scan-shift scan-negative four-state tile-check top-check signoff-top-drc
 
-.PHONY: signoff signoff-build signoff-tile signoff-top
+.PHONY: signoff signoff-build signoff-tile signoff-top signoff-top-drc
 signoff-build:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
@@ -129,8 +129,15 @@ signoff-build:
 signoff-tile:
 	signoff run signoff/dpp_tile.toml -j $(THREADS) --out build/signoff/dpp_tile
 
+# The top's run is split in two, which together hold every check: the kit's DRC deck reads the
+# whole block with the tiles' layouts, and took over 95 minutes for one of its parts, so it runs
+# last, after the project's checks, with a folder of its own.
+TOP_CHECKS_BUT_DRC = lock,function,logic,layout,lvs,timing,project
 signoff-top:
-	signoff run signoff/dpp_top.toml -j $(THREADS) --out build/signoff/dpp_top
+	signoff run signoff/dpp_top.toml -j $(THREADS) --record --only $(TOP_CHECKS_BUT_DRC) --out build/signoff/dpp_top
+
+signoff-top-drc:
+	signoff run signoff/dpp_top.toml -j $(THREADS) --only drc --out build/signoff/dpp_top_drc
 
 signoff: signoff-build
 	@mkdir -p build/signoff

@@ -1,5 +1,8 @@
 set ::top_clock_period 7.142
-set ::top_axi_clock axi_clk
+# The clock tree stage sets the AXI clock to clk while it builds the tree.
+if {![info exists ::top_axi_clock]} {
+  set ::top_axi_clock axi_clk
+}
 source flow/constraints/dpp_top_clocks.sdc
 source flow/constraints/dpp_top_ports.sdc
 

@@ -1,4 +1,11 @@
 source flow/top/load.tcl
+
+# AXI CLOCK
+# The tree is built, measured and edited with the AXI registers in clk, through their gate. With both
+# corners loaded the timer gives a generated clock's latency wrongly: the AXI registers read 0.03 ns
+# from the mean here and came out 1.4 ns late at slow in flat timing, and the tree builder's latency
+# balancer found no paths to them. The AXI clock is defined again before timing repair.
+set ::top_axi_clock clk
 top_load_corners $::env(TOP_BUILD)/4_place.odb
 
 set block [ord::get_db_block]
@@ -420,17 +427,10 @@ foreach memory $memories {
   puts "memory [$memory getName] on [$best getName]"
 }
 
-# TIMING REPAIR
-# The port budgets count from the mean clock arrival, which exists only once the tree is built.
-# Hold is repaired afterwards in sessions of one corner each: with both loaded, the AXI clock's
-# latency at the fast corner is the slow one, and the repair chased 2 ns hold misses that do not
-# exist, with 5 delay cells of 0.64 ns on paths that then missed setup by 1.8 ns.
-read_sdc $constraints
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
-set cells_before_hold [llength [$block getInsts]]
-
 # DETAILED PLACEMENT
+# Timing repair follows in a session of its own (cts_repair.tcl), with the AXI clock defined: the
+# constraints cannot be read again here over the budgets that counted from clk.
+set cells_before_hold [llength [$block getInsts]]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -438,7 +438,7 @@ global_connect
 estimate_parasitics -placement
 
 # REPORT
-# Arrivals in ns at each corner: the top's registers, the memories, the tiles' clock pins and the
+# Arrivals in ns at each corner, the AXI registers counted with the top's: the top's registers, the memories, the tiles' clock pins and the
 # tiles' registers, whose arrival is the pin's plus the tile's mean latency.
 set lines {}
 foreach corner {slow fast} index {0 1} {
@@ -458,11 +458,11 @@ foreach corner {slow fast} index {0 1} {
 }
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  lappend lines [format "setup %-4s  wns %.3f ns  tns %.3f ns  worst %.3f ns" $corner \
+  lappend lines [format "setup %-4s  before repair  wns %.3f ns  tns %.3f ns  worst %.3f ns" $corner \
     [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e9}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
     [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
-  lappend lines [format "hold  %-4s  wns %.3f ns  tns %.3f ns  worst %.3f ns" $corner \
+  lappend lines [format "hold  %-4s  before repair  wns %.3f ns  tns %.3f ns  worst %.3f ns" $corner \
     [expr {min(0, [sta::worst_slack_scene $scene min]) * 1e9}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}] \
     [expr {[sta::worst_slack_scene $scene min] * 1e9}]]

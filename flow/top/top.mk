@@ -59,7 +59,7 @@ TOP_INPUTS_floorplan = $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SCRIP
 TOP_INPUTS_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 
-TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
@@ -98,6 +98,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
 # Hold is repaired one corner a session, slow first.
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(call top_stage,cts)
+	$(call top_stage,cts_repair)
 	$(call top_stage,hold,hold_slow,HOLD_CORNER=slow HOLD_DATABASE=5_cts.odb)
 	$(call top_stage,hold,hold_fast,HOLD_CORNER=fast HOLD_DATABASE=5_cts.odb)
 

@@ -721,9 +721,11 @@ The top's clock tree stage (``flow/top/cts.tcl``) builds this in steps:
 - Each SRAM hangs on the register tree net whose arrival lies nearest to 0.3 ns before the registers' mean, within
   300 um of its clock pin. The early clock adds to the read path and takes part of the 0.95 ns write hold.
 
-Hold is repaired in sessions with one corner loaded, after the tree and again after global route. With both corners
-loaded, the timer gives the AXI clock the slow corner's latency at the fast corner too, and the repair then chases
-hold misses that do not exist.
+The stage builds, measures and edits the tree with the AXI registers counted in ``clk``, through their gate, and
+defines the AXI clock only for the setup repair that follows in a session of its own. Hold is repaired in sessions
+with one corner loaded, after the tree and again after global route. With both corners loaded, the timer gives a
+generated clock's latency wrongly: the AXI registers read on the mean while flat timing found them 1.4 ns late, and
+hold repair chased misses of 2 ns that do not exist.
 
 .. list-table::
    :header-rows: 1

@@ -71,6 +71,26 @@ diagnosis and what followed.
      - 0 (router)
      - 25,709 placed
      - 526,608 um2 of cells
+   * - r07
+     - tile
+     - GDS and views; full sign-off, SIGNOFF PASS
+     - +0.430 (sign-off)
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0 (kit deck)
+     - 25,755 placed
+     - 524,897 um2 of cells, 54.7% of the core
+   * - r08
+     - top
+     - first routed top; sign-off without DRC
+     - -1.652 (sign-off)
+     - -34.64
+     - -1.535 (shift, slow)
+     - 0
+     - 0 (router)
+     - n/r
+     - die 4064.16 x 1481.76 um
    * - r05
      - both
      - RTL benches and mutants
@@ -82,6 +102,7 @@ diagnosis and what followed.
      - n/r
      - n/r
 
-Cells are counted without buffers and ties. The records are r01_tile_size.rst, r03_tile_place.rst, r04_top_place.rst,
-r05_benches.rst and r06_tile_route.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
+command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
+r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst and r08_top_route.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -91,6 +91,26 @@ diagnosis and what followed.
      - 0 (router)
      - n/r
      - die 4064.16 x 1481.76 um
+   * - r09
+     - both
+     - make signoff from a clean checkout; tile PASS, top all but DRC
+     - -0.913 (top, sign-off)
+     - -31.06
+     - -1.324 (shift, slow)
+     - 0
+     - 0 (router)
+     - n/r
+     - top band 54.5%
+   * - r10
+     - top
+     - tree with the AXI registers in clk; all but DRC
+     - -1.057 (sign-off)
+     - -39.69
+     - -0.087 (slow)
+     - 0
+     - 0 (router)
+     - 17,402 placed
+     - 325,489 um2 of cells, band 54.4%
    * - r05
      - both
      - RTL benches and mutants
@@ -104,5 +124,5 @@ diagnosis and what followed.
 
 Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
-r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst and r08_top_route.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst and r10_top_tree.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

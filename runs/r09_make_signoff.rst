@@ -1,0 +1,44 @@
+=================================================
+r09: make signoff from a clean checkout (50fdf36)
+=================================================
+
+``make THREADS=6 TOP_THREADS=6 signoff`` in a fresh clone of commit 50fdf36, with an empty build folder. It built the
+tile to GDS and views, the top to GDS, and then ran each step of the sign-off in turn. The top's DRC deck was also
+started by hand on the same GDS as soon as it existed, in build/signoff/dpp_top_drc_early, so that it had the most
+time. Both levels rebuilt to the same results as the working builds: the tile's reports equal run r07's, and the
+top's equal the build that run r10 compares against.
+
+Steps (build/signoff/steps.txt)::
+
+   signoff-tile passed in 1101 s
+   signoff-top FAILED in 527 s
+   flat-timing FAILED in 263 s
+   flat-negative passed in 139 s
+   physical-check FAILED in 6 s
+   physical-negative passed in 69 s
+   STEPS_REST
+
+The tile signed off again: ``SIGNOFF PASS dpp_tile: 27 passed``. The top's run (every check but DRC) failed on
+slack and clocks alone, once the checks whose pending rows had nothing under them are set aside::
+
+   slack   setup/func/slow_1p08V_125C: -0.91314 ns, u_axi_slave.write_strobe[2]$_DFF_P_/Q to u_regs.pileup_count[2]$_DFF_PN0_/D
+           hold/shift/slow_1p08V_125C: -1.324 ns, s_axi_wstrb[3] to u_axi_slave.write_strobe[3]$_DFF_P_/D
+           hold/func/slow_1p08V_125C: -0.32902 ns, u_regs.read_error$_DFFE_PN0P_/Q to u_axi_slave.read_response_error$_SDFFE_PN0P_/D
+   clocks  port_skew/shift/slow_1p08V_125C/clk: 1.3995 ns (at most 1.2), u_axi_slave.write_strobe[2]$_DFF_P_/CLK at 4.897, mean 3.498
+           slew/func/typ_1p20V_25C: 167.88 ps (at most 150), 2 of 2502 pins over
+
+Flat timing at slow found the same cause: insertion 4.897 ns at ``u_axi_slave.write_strobe[2]`` against 4.6 ns, and
+block skew 1.988 ns. The AXI registers were 1.4 ns late, because the tree stage had measured the AXI clock with both
+corners loaded. Run r10 has the fix. The exchange paths met setup and hold at both corners, the feedthrough down path
+met both, and the feedthrough up (``rd_ready``) missed setup by 0.377 ns at slow.
+
+The physical check failed on the top band (54.50% against 53%) and on hold buffer area, for a reason of its own: the
+four ``sg13g2_dlygate4sd3_1`` cells in the AXI gate's clock chain are delay cells not named as hold buffers, and the
+check fails on any such cell rather than guess what it is::
+
+   FAIL  top_hold             5.72 % (1141 cells, 18632 um2 of 325895 um2), limit 8.0 %
+         4 delay cells are not named as hold buffers (^hold[0-9]+$)
+
+The check cannot tell a clock-path delay cell from a hold buffer; run r10's tree has none, and its hold share passes.
+
+DRC_STATUS

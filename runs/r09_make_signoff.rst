@@ -16,7 +16,13 @@ Steps (build/signoff/steps.txt)::
    flat-negative passed in 139 s
    physical-check FAILED in 6 s
    physical-negative passed in 69 s
-   STEPS_REST
+   scan-shift passed in 248 s
+   scan-negative passed in 480 s
+   four-state passed in 1 s
+   tile-check passed in 5 s
+   top-check passed in 1 s
+   signoff-top-drc FAILED in 273 s
+   signoff: 8 passed, 4 failed
 
 The tile signed off again: ``SIGNOFF PASS dpp_tile: 27 passed``. The top's run (every check but DRC) failed on
 slack and clocks alone, once the checks whose pending rows had nothing under them are set aside::
@@ -41,4 +47,11 @@ check fails on any such cell rather than guess what it is::
 
 The check cannot tell a clock-path delay cell from a hold buffer; run r10's tree has none, and its hold share passes.
 
-DRC_STATUS
+The scan shift simulation passed on the rebuilt netlists (ten chains, 2541 and 2540 flops in each tile, 1250 and 1250
+at the top), and each project check's negative run failed its spoiled input as it must. The floorplan check now runs
+on the top too: 10 checks, 0 failed.
+
+The last step, the top's DRC, was stopped by hand after 273 s, because the same deck was already running on the same
+GDS in build/signoff/dpp_top_drc_early and two copies shared the cores. That earlier run had not finished either when
+this record was written: four of its parts had run for 46 minutes; on run r08's GDS one part had run for 95 minutes
+before it was stopped. The top's DRC is listed in signoff/pending.

@@ -55,3 +55,10 @@ The last step, the top's DRC, was stopped by hand after 273 s, because the same 
 GDS in build/signoff/dpp_top_drc_early and two copies shared the cores. That earlier run had not finished either when
 this record was written: four of its parts had run for 46 minutes; on run r08's GDS one part had run for 95 minutes
 before it was stopped. The top's DRC is listed in signoff/pending.
+
+Parts of that run had written their reports by then, which are the deck's own files and no verdict of the sign-off
+command. The front-end, extra1, extra2, extra3 and extra5 parts report nothing. The well part reports 524 ``NW.b1``
+errors ("Min. PWell width between NWell regions (different net) is 1.8 um"), on two rows at y = 1141.6 and 1215.0 um
+across the two 256x32 memories (learned and trim). The same well rules on the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+GDS alone report none, so the cause lies in how the top joins or surrounds those memories. It was not found in this
+session.

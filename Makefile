@@ -115,11 +115,20 @@ scan-shift:
 scan-negative:
 	tests/scan/run.sh --negative
 
+# The kit's well rules on the top's own GDS, in which every memory keeps its taps; the sign-off
+# command's DRC reads the memories as black boxes (see signoff/pending).
+.PHONY: wells-check wells-negative
+wells-check:
+	flow/checks/wells.sh build/dpp_top/6_final.gds dpp_top build/wells
+
+wells-negative:
+	flow/checks/wells_negative.sh
+
 # SIGN-OFF
 # Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
 # step runs even after a failure, and the summary lists them all.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
-  scan-shift scan-negative four-state tile-check top-check signoff-top-drc
+  scan-shift scan-negative four-state tile-check top-check wells-check wells-negative signoff-top-drc
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-top-drc
 signoff-build:

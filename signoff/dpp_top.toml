@@ -2,10 +2,14 @@ include = "signoff/dpp_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# The top's build folder; the flow's ECO rounds extract a working build with -D top_build=FOLDER.
+[vars]
+top_build = "build/dpp_top"
+
 [files]
-synth = "build/dpp_top/1_synth.v"
-odb = "build/dpp_top/6_final.odb"
-gds = "build/dpp_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,5 +1,7 @@
 source flow/top/load.tcl
-top_load_corners $::env(TOP_BUILD)/5_2_route.odb
+# The detailed route's database, or an ECO round's.
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_2_route.odb"}]
+top_load_corners $::env(TOP_BUILD)/$input
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

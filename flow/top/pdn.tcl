@@ -80,16 +80,16 @@ add_pdn_connect -grid cells -layers {TopMetal1 TopMetal2}
 
 # MEMORY GRID
 # The memories' supply pins run upright on Metal4. Metal5 stripes cross them, over both the
-# periphery and the array, and TopMetal1 stripes take the Metal5 stripes up to the straps. The
-# Metal5 stripes are sparse, because Metal5 over the memories is the main east-west signal layer
-# at the east end of the block.
+# periphery and the array, and the cell grid's TopMetal1 stripes, which run over the memories,
+# take the Metal5 stripes up to the straps. The Metal5 stripes are sparse, because Metal5 over the
+# memories is the main east-west signal layer at the east end of the block. Run r10's memory grid
+# had TopMetal1 stripes of its own, on the memory's pitch, and one of them stood 0.92 um from a
+# cell grid stripe, against the 1.64 um of TM1.b.
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0
-add_pdn_stripe -grid memories -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 10.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
-add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}
 
 # TILE GRID
 # Each tile's supply pins are its own TopMetal1 straps; the top's straps join them from above.

@@ -62,8 +62,8 @@ TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl
 TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
-TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
-  $(TOP_TILE_FILES) $(TOP_TILE_GDS)
+TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/top/eco.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
+  $(TOP_TILE_FILES) $(TOP_TILE_GDS) signoff/dpp_top.toml signoff/dpp_top.limits.toml
 
 $(TOP_STAMPS)/floorplan.sum: | $(TOP_BUILD)/1_synth.v
 $(TOP_STAMPS)/pdn.sum: | $(TOP_BUILD)/2_floorplan.odb
@@ -111,11 +111,26 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/droute.sum
 	$(call top_stage,droute)
 
+# ECO ROUNDS
+# Each round times the routed database on the sign-off command's extraction of it at one corner
+# (its parasitics check alone), repairs, routes the changed nets, and fills again: the slow round
+# balances the clock gates' branches and the memories and repairs setup and hold, the fast round
+# repairs hold.
+define top_eco_round
+	signoff run signoff/dpp_top.toml -D top_build=$(TOP_BUILD) -j $(TOP_THREADS) --only parasitics \
+	  --out $(TOP_BUILD)/eco_rc_$(1) > $(TOP_BUILD)/logs/eco_rc_$(1).log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_rc_$(1).log; exit 1; }
+	$(call top_stage,eco,eco_$(1),ECO_CORNER=$(1) ECO_INPUT=6_final.odb ECO_OUTPUT=5_3_eco_$(1).odb \
+	  ECO_SPEF=$(TOP_BUILD)/eco_rc_$(1)/parasitics/$(2))
+	$(call top_stage,final,final_eco_$(1),FINAL_INPUT=5_3_eco_$(1).odb)
+endef
+
 # Fill, extraction and the GDS, with the tiles' and memories' layouts merged in.
 TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(sram).lef)
 TOP_SRAM_GDS = $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/gds/$(sram).gds)
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sum
 	$(call top_stage,final)
+	$(call top_eco_round,slow,slow_1p08V_125C.spef)
+	$(call top_eco_round,fast,fast_1p32V_m40C.spef)
 	flow/stream.sh dpp_top $(TOP_BUILD)/gds/6_final.def $(TOP_BUILD)/6_final.gds \
 	  $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dpp_tile.lef -- $(TOP_SRAM_GDS) $(TOP_TILE_GDS) > $(TOP_BUILD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }

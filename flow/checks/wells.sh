@@ -15,6 +15,8 @@ top=$2
 work=$3
 deck=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
 mkdir -p "$work"
+# The deck resolves a relative report path against the input's folder.
+work=$(cd "$work" && pwd)
 report=$work/wells.lyrdb
 rm -f "$report"
 if [ ! -f "$gds" ] || [ ! -f "$deck" ]; then
@@ -25,6 +27,10 @@ if ! klayout -b -r "$deck" -rd input="$gds" -rd report="$report" -rd topcell="$t
     -rd run_mode=deep -rd no_recommended=false -rd no_feol=true -rd no_beol=true -rd no_offgrid=true \
     -rd no_angle=true -rd no_pin=true -rd no_forbidden=true -rd 'tables=nwell nbulay' > "$work/wells.log" 2>&1; then
   echo "FAIL  wells: the deck stopped, see $work/wells.log"
+  exit 1
+fi
+if grep -q "^ERROR" "$work/wells.log"; then
+  echo "FAIL  wells: the deck reported an error, see $work/wells.log"
   exit 1
 fi
 if ! grep -q "KLayout DRC run for tables 'nwell nbulay' completed" "$work/wells.log"; then

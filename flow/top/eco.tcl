@@ -199,10 +199,12 @@ if {$corner eq "slow"} {
   }
   note "gates delayed $delayed_gates with $gate_buffers buffers"
 
-  # EARLY LEAVES
-  # A leaf net of the ungated tree whose registers' mean lies more than 0.25 ns ahead of the target
-  # gets buffers ahead of its loads, at its driver, until it lies within 0.15 ns: run r11 left
-  # registers beside a memory 0.51 ns ahead, and the block's skew at 0.78 ns.
+  # EARLY REGISTERS
+  # The registers on a net of the ungated tree, whose mean lies more than 0.25 ns ahead of the
+  # target, get buffers ahead of them, at the net's driver, until they lie within 0.15 ns; the
+  # net's buffers, gates and memories keep their arrival. Run r11 left a register beside a memory
+  # 0.51 ns ahead, and the block's skew at 0.78 ns. Run r12 looked at leaf nets alone and missed it:
+  # it hangs on a net of the tree's third level, among leaf buffers.
   set delayed_leaves 0
   set leaf_buffers 0
   foreach net [$block getNets] {
@@ -212,7 +214,6 @@ if {$corner eq "slow"} {
     set driver ""
     set sinks {}
     set sink_iterm ""
-    set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
@@ -220,11 +221,9 @@ if {$corner eq "slow"} {
       } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
         set sink_iterm $iterm
-      } else {
-        set leaf 0
       }
     }
-    if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+    if {$driver eq "" || ![llength $sinks] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
         || ![ungated_net $net]} {
       continue
     }
@@ -243,12 +242,12 @@ if {$corner eq "slow"} {
       incr added
       set offset [expr {[sinks_mean $sinks] - $target}]
     }
-    note [format "leaf %s: %d sinks, %d buffers, now %.3f ns from the target" [$net getName] [llength $sinks] \
+    note [format "net %s: %d registers, %d buffers, now %.3f ns from the target" [$net getName] [llength $sinks] \
       $added $offset]
     incr delayed_leaves
     incr leaf_buffers $added
   }
-  note "leaves delayed $delayed_leaves with $leaf_buffers buffers"
+  note "register groups delayed $delayed_leaves with $leaf_buffers buffers"
 
   # MEMORIES
   set memory_advance 0.3
@@ -312,12 +311,12 @@ if {$corner eq "slow"} {
 
   # SETUP
   # In the functional mode that sign-off times, the test controls are constant; left free, the
-  # flow's constraints show paths from them that no mode has. The margin covers the difference
-  # between the tile's timing views and flat timing, which read 0.1 to 0.15 ns worse on the
-  # readout paths of run r11.
+  # flow's constraints show paths from them that no mode has. The margin covers flat timing, which
+  # reads the kit's own revision of the cell Liberty: 0.13 ns slower than the platform's copy on
+  # the worst path of run r12, and 0.1 to 0.15 ns on the readout paths of run r11.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   note [slack_line "slow functional, before"]
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
   note [slack_line "slow functional, repaired"]
   report_checks -path_delay max -group_path_count 10 -format end > $reports/${tag}_setup.txt
   report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 > $reports/${tag}_setup_paths.txt
@@ -398,5 +397,9 @@ if {$violations > 0 || $unrouted > 0} {
   write_db $::env(TOP_BUILD)/5_3_${tag}_failed.odb
   error "the ECO's detailed route left $violations violations and $unrouted unrouted nets"
 }
-save_image -width 1600 $reports/$tag.png
 write_db $::env(TOP_BUILD)/$::env(ECO_OUTPUT)
+# The picture is for the run's record; the fast round of run r12 lost its database when the
+# picture stopped the session ('invalid command name "ets"'), so it now comes last and may fail.
+if {[catch {save_image -width 1600 $reports/$tag.png} message]} {
+  puts "no layout picture: $message"
+}

@@ -17,8 +17,9 @@ the block's clock-tree run and are recorded in the runs table for the slow, typi
 its insertion close to the planned 3.5 ns. The reason and the budgets are given in the specification, section Port
 budgets and the reference edge.
 
-The figures of the current layout come from run r10, the sign-off command's timing of the top with extracted
-parasitics. They are estimates until the top signs off, because its clock tree may still change.
+The figures of the current layout come from run r13, the sign-off command's timing of the top with extracted
+parasitics, after the ECO rounds brought the top's gated branches to the tiles' register arrival. They are
+estimates until the top signs off, because its clock tree may still change.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +28,14 @@ parasitics. They are estimates until the top signs off, because its clock tree m
      - mean arrival at the ``clk`` port registers (ns)
      - mean arrival at the ``axi_clk`` port registers (ns)
    * - slow (1.08 V, 125 C)
-     - 3.375
-     - 3.377
+     - 3.592
+     - 3.616
    * - typical (1.20 V, 25 C)
-     - 2.117
-     - 2.125
+     - 2.254
+     - 2.274
    * - fast (1.32 V, -40 C)
-     - 1.420
-     - 1.420
+     - 1.514
+     - 1.522
 
 The AXI4-Lite master runs on ``clk`` and uses ``axi_phase`` as its clock enable, so its registers move only at the
 ``clk`` edges that are rising edges of ``axi_clk`` inside the block. ``s_axi_aresetn`` comes from the master's side in

@@ -111,6 +111,36 @@ diagnosis and what followed.
      - 0 (router)
      - 17,402 placed
      - 325,489 um2 of cells, band 54.4%
+   * - r11
+     - top
+     - ECO rounds on r10's database (trial); all but DRC
+     - +0.030 (sign-off)
+     - 0
+     - -0.032 (shift, fast)
+     - 0
+     - 0 (router)
+     - n/r
+     - 332,394 um2 of cells
+   * - r12
+     - top
+     - power grid to GDS with the ECO rounds; all but DRC, partial DRC
+     - +0.141 (sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 (router)
+     - 17,872 placed
+     - 333,200 um2 of cells, band 55.7%; flat skew 0.775 ns
+   * - r13
+     - top
+     - ECO rounds with early register groups; all but DRC, DRC
+     - +0.100 (sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 (router)
+     - 17,881 placed
+     - 333,372 um2 of cells, band 55.75%; flat timing passes
    * - r05
      - both
      - RTL benches and mutants
@@ -124,5 +154,6 @@ diagnosis and what followed.
 
 Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
-r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst and r10_top_tree.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
+r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst and r13_top_eco.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -13,16 +13,16 @@ dpp_tile,synth_cells,21125
 dpp_tile,timed_endpoints,43839
 dpp_tile,wire_length_um,1.21456e+06
 dpp_top,bench_words_per_ready_cycle,1
-dpp_top,cell_area_um2,325489
+dpp_top,cell_area_um2,333372
 dpp_top,core_area_um2,5.99138e+06
 dpp_top,die_area_um2,6.02211e+06
 dpp_top,excepted_endpoints,1576
 dpp_top,exceptions,8
-dpp_top,hold_slack_ns,-0.08697
+dpp_top,hold_slack_ns,0.072636
 dpp_top,max_delays_ns,7.142
 dpp_top,period_ns,7.142
-dpp_top,power_mw,176.141
-dpp_top,setup_slack_ns,-1.05688
+dpp_top,power_mw,177.234
+dpp_top,setup_slack_ns,0.099931
 dpp_top,synth_cells,7768
 dpp_top,timed_endpoints,19692
-dpp_top,wire_length_um,2.42673e+06
+dpp_top,wire_length_um,2.43763e+06

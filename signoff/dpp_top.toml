@@ -14,8 +14,8 @@ gds = "$top_build/6_final.gds"
 # DRC
 # The top has over 10,000 cells, so its DRC runs the kit's main rules, as a release run does. On run
 # r10's GDS the extra rules' latch-up part (LU.c, LU.c1) ran in flat mode on one thread for three
-# hours without an end; the other extra parts found nothing there and on run r12's GDS (run r13's
-# record). The tile's runs keep the extra rules.
+# hours without an end; the other extra parts found nothing there, and all of them but extra0 found
+# nothing on runs r12 and r13 (run r13's record). The tile's runs keep the extra rules.
 [decks]
 extra_rules = false
 

@@ -205,8 +205,8 @@ if {$corner eq "slow"} {
   # net's buffers, gates and memories keep their arrival. Run r11 left a register beside a memory
   # 0.51 ns ahead, and the block's skew at 0.78 ns. Run r12 looked at leaf nets alone and missed it:
   # it hangs on a net of the tree's third level, among leaf buffers.
-  set delayed_leaves 0
-  set leaf_buffers 0
+  set delayed_groups 0
+  set group_buffers 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -234,20 +234,19 @@ if {$corner eq "slow"} {
     lassign [$driver getLocation] x y
     set added 0
     while {$offset < -0.15 && $added < 10} {
-      set net_name [$net getName]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap sink $sinks {get_pins $sink}] \
-        -location [list [microns $x] [microns $y]] -buffer_name eco_leaf_${delayed_leaves}_$added \
-        -net_name eco_leaf_${delayed_leaves}_${added}_net
+        -location [list [microns $x] [microns $y]] -buffer_name eco_leaf_${delayed_groups}_$added \
+        -net_name eco_leaf_${delayed_groups}_${added}_net
       [$sink_iterm getNet] setSigType CLOCK
       incr added
       set offset [expr {[sinks_mean $sinks] - $target}]
     }
     note [format "net %s: %d registers, %d buffers, now %.3f ns from the target" [$net getName] [llength $sinks] \
       $added $offset]
-    incr delayed_leaves
-    incr leaf_buffers $added
+    incr delayed_groups
+    incr group_buffers $added
   }
-  note "register groups delayed $delayed_leaves with $leaf_buffers buffers"
+  note "register groups delayed $delayed_groups with $group_buffers buffers"
 
   # MEMORIES
   set memory_advance 0.3
@@ -273,7 +272,7 @@ if {$corner eq "slow"} {
 
   # CLOCK EDGES
   # The sign-off bound is 150 ps at the typical corner, about 0.2 ns here: a clock buffer whose
-  # loads see more than 0.17 ns is sized up, or its net split when it is the largest already.
+  # loads see more than 0.17 ns is sized up. One that is the largest already is only reported.
   set sized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

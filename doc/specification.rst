@@ -977,8 +977,10 @@ reset value, so the run that follows starts from reset.
      - ``rst_n`` asserted in each cycle of a trim SRAM write, every other word checked, trim and learned contents kept
      - R9, S4
    * - ``+test=sharing``
-     - shared pulses across every tile boundary and lane seam, equal amplitudes
-     - S1
+     - shared pulses across every tile boundary and lane seam, equal amplitudes, a lower neighbour three cycles
+       late between the peak and the next sample; then, after a core reset, tails that meet a zero sign in every
+       strip's pole gate, with the learned poles read back after the second frame strobe
+     - S1, R3
 
 .. list-table:: Flow runs and own scripts
    :header-rows: 1

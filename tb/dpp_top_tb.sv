@@ -1584,6 +1584,16 @@ module dpp_top_tb;
     ready_mode = READY_RANDOM;
     start_case(case_cycles + 64, case_cycles);
     finish_case();
+
+    // the pole case after a core reset, because the model starts every strip from its reset state
+    axi_sync();
+    core_reset(SYNC_EDGES + 4);
+    wait_core_ready();
+    load_case("pole", "pole");
+    setup_case(1'b1);
+    start_case(case_cycles + 64, case_cycles);
+    check_learned(1);
+    finish_case();
   endtask
 
   // AXI REGISTERS

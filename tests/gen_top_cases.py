@@ -140,7 +140,12 @@ def sharing_stream(rng):
     for d in (0, 1, -1):
         for ratio in (1.0, 1.3):
             plan.append((inside_lanes, d, ratio))
-    n_rounds = len(plan) + 5
+    # The lower strip's candidate comes three cycles after the upper one's, with an amplitude between
+    # the upper strip's peak and its next sample, so only the peak itself wins that comparison.
+    first_slots = [(strip, strip + 1) for strip in range(0, STRIPS, 4)]
+    third_slots = [(strip, strip + 1) for strip in range(2, STRIPS, 4)]
+    late = [(boundaries, 0, 1.15)] + [(group, -1, 1.15) for group in (first_slots, inside_lanes, third_slots)]
+    n_rounds = len(plan) + 5 + len(late)
     n_samples = (n_rounds + 2) * round_samples
     codes = [[0] * n_samples for _ in range(STRIPS)]
     shape = [0.5, 1.0, 0.6, 0.3, 0.1]
@@ -154,6 +159,12 @@ def sharing_stream(rng):
         if round_index < len(plan):
             group, d, ratio = plan[round_index]
             amplitude = rng.choice((180, 400, 700, 1100))
+            for low, high in group:
+                add(low, start + 1, amplitude)
+                add(high, start + 1 + d, amplitude * ratio)
+        elif round_index >= len(plan) + 5:
+            group, d, ratio = late[round_index - len(plan) - 5]
+            amplitude = 500 + 200 * (round_index % 3)
             for low, high in group:
                 add(low, start + 1, amplitude)
                 add(high, start + 1 + d, amplitude * ratio)
@@ -186,6 +197,22 @@ def sharing_stream(rng):
     return dpp_model.interleave(codes, 4 * n_samples)
 
 
+def pole_stream():
+    # Noise-free tails that reach an exact zero inside the tail window, so every strip meets
+    # samples whose error or previous sample is zero while its pole gate is open.
+    n_cycles = 1600
+    pulses = []
+    for strip in range(STRIPS):
+        arrival = 20.0 + 3.0 * strip
+        index = 0
+        while arrival < 1000.0:
+            amplitude = 300.0 + 120.0 * ((7 * strip + 3 * index) % 11)
+            pulses.append((arrival, strip, amplitude, 1.5, 10.0 + strip % 5))
+            arrival += 110.0 + 7.0 * (strip % 3)
+            index += 1
+    return sampled_stream(n_cycles, [0] * STRIPS, 0, pulses, None)
+
+
 # SETTINGS AND TRIMS
 
 def workload_settings():
@@ -195,6 +222,11 @@ def workload_settings():
 
 def sharing_settings():
     return dpp_model.Settings(base_shift=4, lms_step=0, dead_time=2, holdoff=12, tail_window=4, gate_thr=20,
+                              coef=(256, 128, 32, -100))
+
+
+def pole_settings():
+    return dpp_model.Settings(base_shift=4, lms_step=24, dead_time=2, holdoff=30, tail_window=24, gate_thr=20,
                               coef=(256, 128, 32, -100))
 
 
@@ -282,6 +314,12 @@ def align_plan():
 def sharing_plan(n_cycles):
     lines = list(range(60, n_cycles - 120, 60))
     return lines, [0], []
+
+
+def pole_plan(n_cycles):
+    # the second frame strobe comes after the last tail, so the learned poles are settled
+    lines = list(range(60, n_cycles - 120, 60))
+    return lines, [0, 1232], []
 
 
 # LINE BUFFER OCCUPANCY
@@ -468,6 +506,24 @@ def sharing_coverage(result):
                 raise SystemExit(f"sharing case lacks equal amplitudes at offset {offset:+d} across a {kind} boundary")
 
 
+def pole_coverage(result, frame):
+    # Open pole gates at a zero error or a zero previous sample, and poles that moved before the frame strobe.
+    lag = dpp_model.PACKAGE.gate_lag_pole
+    zero_steps = 0
+    moved = 0
+    for strip in result.trace:
+        for sample in range(lag, len(strip["y2"])):
+            previous = strip["y1"][sample - 1] if sample else 0
+            if strip["W"][sample - lag] > 0 and (strip["y2"][sample] == 0 or previous == 0):
+                zero_steps += 1
+        settled = strip["p"][(frame - LEARNED_BEFORE) // 4]
+        if settled != 0 and settled != dpp_model.POLE_MAX:
+            moved += 1
+    print(f"  pole gate open at a zero sign {zero_steps} times, {moved} strips with a pole inside the range")
+    if zero_steps == 0 or moved < STRIPS:
+        raise SystemExit("pole case lacks zero-sign samples in the pole gate or a pole inside the range")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     rng = random.Random(7)
@@ -510,6 +566,20 @@ def main():
     sharing_coverage(result)
     baselines = {value for strip in result.trace for value in strip["B"]}
     print(f"  sharing baseline values {sorted(baselines)[:8]}")
+
+    # a separate generator keeps the earlier cases unchanged
+    rng = random.Random(11)
+    pole_adc = pole_stream()
+    write_adc("pole", pole_adc)
+    settings = pole_settings()
+    trims = sharing_trims(rng)
+    trim_upper = [rng.randint(0, 15) for _ in range(128)]
+    lines, frames, ready_low = pole_plan(len(pole_adc))
+    accepted_lines(lines)
+    result, numbers, drops, n_learned = write_case("pole", pole_adc, settings, trims, trim_upper, lines,
+                                                   frames, ready_low, True)
+    summary("pole", result, numbers, drops, n_learned, lines)
+    pole_coverage(result, frames[-1])
 
 
 if __name__ == "__main__":

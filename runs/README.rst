@@ -151,6 +151,16 @@ diagnosis and what followed.
      - n/r
      - n/r
      - mutants 100% and 100%
+   * - r15
+     - both
+     - make signoff from a clean checkout (634b78c); 13 of 14 steps pass
+     - +0.100 (top, sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 (router); deck OPEN on the tool row
+     - 17,881 placed
+     - top band 55.75%; identical to r13
    * - r05
      - both
      - RTL benches and mutants
@@ -165,5 +175,5 @@ diagnosis and what followed.
 Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
 r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
-r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst and r14_top_bench.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst and r15_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -66,9 +66,9 @@ Three runs of ``signoff run --only drc`` are in this record, each in a checkout 
   signoff-top-drc``): 424 s, ``OPEN  drc  3 of 4 items passed``. The one miss is ``rule/NW.b1``, 264 items, all
   under the ``tool:`` row. The command notes that the tile is a black box whose own run passed, that the kit's
   memories are black boxes, that the extra rules were not run, and that density was not checked.
-- Run r13's GDS, with the extra rules, in a checkout of commit 0cf09dd: front end, back end, extra1, extra2, extra3
-  and extra5 report nothing, and the well part 524 ``NW.b1`` markers; extra0 and extra4 were still running when this
-  record was written.
+- Run r13's GDS, with the extra rules, in a checkout of commit 0cf09dd, started at 07:57: front end, back end,
+  extra0 (ended at 09:35), extra1, extra2, extra3 and extra5 report nothing, and the well part 524 ``NW.b1``
+  markers; extra4 (LU.c, LU.c1) was still running when this record was written.
 
 The well check (``make wells-check``) passes on run r13's GDS: the kit deck's NWell and NBuLay tables, in deep
 mode, report no marker on the flow's GDS, where the memories keep their layout.

@@ -68,7 +68,8 @@ Three runs of ``signoff run --only drc`` are in this record, each in a checkout 
   memories are black boxes, that the extra rules were not run, and that density was not checked.
 - Run r13's GDS, with the extra rules, in a checkout of commit 0cf09dd, started at 07:57: front end, back end,
   extra0 (ended at 09:35), extra1, extra2, extra3 and extra5 report nothing, and the well part 524 ``NW.b1``
-  markers; extra4 (LU.c, LU.c1) was still running when this record was written.
+  markers. extra4 (LU.c, LU.c1) ended at 11:17, also with nothing. The run took 11,978 s and ended
+  ``OPEN  drc  3 of 4 items passed``, the one miss being ``rule/NW.b1``.
 
 The well check (``make wells-check``) passes on run r13's GDS: the kit deck's NWell and NBuLay tables, in deep
 mode, report no marker on the flow's GDS, where the memories keep their layout.

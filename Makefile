@@ -124,6 +124,9 @@ wells-check:
 wells-negative:
 	flow/checks/wells_negative.sh
 
+# VIEWS
+-include flow/views/views.mk
+
 # SIGN-OFF
 # Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
 # step runs even after a failure, and the summary lists them all.

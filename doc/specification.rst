@@ -621,21 +621,25 @@ strip order. The north strip holds the SRAMs and the top logic.
 Tile size
 ---------
 
-The tile's core area is sized from its synthesized area after scan ``A_scan``, since the clock tree and the repairs
-add 15 to 20% on this kit and 58% is the placed utilization (design review, R13)::
+The tile's core is sized from its synthesized area after scan ``A_scan`` and the growth ``g`` from there to the
+routed cells (clock tree, repair and hold buffers), as measured on the last routed tile. The routed utilization must
+lie between 57 and 58% (58% is the target, design review R13), so the core is sized for the middle of that window::
 
-    tile core area = A_scan x 1.2 / 0.58
+    tile core area = A_scan x g / 0.575
     tile side a    = sqrt(tile core area), rounded up to the track grid
+    g              = 524,897 / 463,528 = 1.132 (run r07: routed cells over cells after scan)
 
-The tile is kept about square, within a pitch that also fits the 784.48 um line buffer above it, so the tile pitch is
-at least about 800 um. The figures of each synthesis are recorded in the runs table. With the plan's estimate of
-380,000 um2 after scan, ``a`` is about 890 um.
+The first tiles were sized with an assumed ``g`` of 1.2 and routed at 54.7% (run r07). With ``A_scan`` = 463,528 um2
+the core is 955.68 x 956.34 um and the die 975.84 x 979.02 um (955,360 um2, within the 965,000 um2 goal), which
+routed at 57.4% (run r16). The tile is kept about square, within a pitch that also fits the 784.48 um line buffer
+above it.
 
 Block outline
 -------------
 
-The tiles are spaced by channels of ``c`` = 15 um (the limit is 20 um), with a margin of ``m`` = 10 um below them, so
-every south port lies straight below its tile pin. The north strip is about 320 um tall (design review, R10):
+The tiles are spaced by channels of ``c`` = 14.88 um (the limit is 20 um), with margins of ``m`` = 10.08 um west and
+11.34 um south of them, so every south port lies straight below its tile pin. The north strip holds, from the north
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -643,16 +647,20 @@ every south port lies straight below its tile pin. The north strip is about 320 
 
    * - north strip, from the north edge
      - height (um)
-   * - line buffer row
-     - 118.78
-   * - channel at the line buffers' pins
-     - 40
-   * - trim and learned SRAMs (east end), top logic band
-     - 118.78
-   * - channel over the tiles' north pins
-     - 40
+   * - one row, then the line buffer row
+     - 3.78 + 118.78
+   * - pin channel at the line buffers' pins
+     - at least 80
+   * - top logic band, with the trim and learned SRAMs at its east end
+     - ``h_B``, below
+   * - pin channel over the tiles' north pins
+     - 80, rounded up to whole rows
    * - total ``h_N``
-     - 317.56, about 320
+     - 483.84 (run r16)
+
+The pin channels are 80 um, twice the plan's 40 um, because the tiles block Metal1 to Metal5 and every bus between
+the tiles, the memories and the east end runs along the north strip. Global routing overflowed with 40 and 60 um
+channels (run r04).
 
 ::
 
@@ -660,21 +668,35 @@ every south port lies straight below its tile pin. The north strip is about 320 
     block width    W = 4a + 3c + 2m
     block height   H = m + a + h_N
 
-With ``a`` of about 890 um this gives about 3,625 x 1,220 um, about 3.0 times as wide as tall. The outline taken for
-each run is recorded in the runs table.
+With the tile above this gives 3,968.16 x 1,474.20 um (5,849,867 um2, within the 5,900,000 um2 goal), 2.69 times as
+wide as tall (run r16).
 
 North strip
 -----------
 
 The four line buffers stand in a row along the north edge, line buffer ``t`` centred over tile ``t``, pins facing
-south. Below that row at the east end, a second row holds the trim and learned SRAMs (833.28 um together), also with
-pins facing south. The pair cannot join the north row, which would need about 3,970 um. The top logic fills the rest of
-the north strip. The collector and line buffer control for tile ``t`` sit under line buffer ``t``, the readout above
-``u_tile1``, and the AXI slave and registers just west of the trim and learned SRAMs.
+south. Below that row at the east end, the trim and learned SRAMs (833.28 um together) stand at the bottom of the
+logic band, also with pins facing south, with a corridor between them over ``u_tile3``'s ``line_data`` pins and a pin
+channel east of them for the east ports. The pair cannot join the north row, which would need about 3,970 um. The top
+logic fills the rest of the band. The collector and line buffer control for tile ``t`` sit under line buffer ``t``,
+the readout above ``u_tile1``, and the AXI slave and registers just west of the trim and learned SRAMs.
 
-The top's placeable area is the north strip, ``(W - 2m) x h_N``, less the six macros (471,700 um2) and their halos.
-At the plan's estimate that leaves about 673,000 um2 before halos, against about 360,000 um2 for the plan's
-190,000 um2 of top logic at 53%. The top's figures of each run are recorded in the runs table.
+The band's height ``h_B`` is set by the top's cells after scan ``C_scan`` and their growth ``g_T`` to routing, at
+52.5%, the middle of the 52 to 53% window around the 53% target. The band area counts the band's full width less the
+strip that the pair, its corridor and the east pin channel take (``S_pair``)::
+
+    h_B  = (C_scan x g_T / 0.525 + S_pair) / W, rounded to 0.42 um
+    g_T  = 333,372 / 225,650 = 1.477 (run r13: routed top cells over top cells after scan)
+
+The growth is large at the top, because the clock gates' branches, the memories' clock delay chains and the hold
+repair of the ECO rounds all add cells. With ``C_scan`` = 225,650 um2 the band is 196.56 um tall (run r16). The pin
+channel under the line buffers takes up the rounding of the outline to whole rows, so the band keeps that height.
+
+Each memory keeps a halo of 3 um free of standard cells. A 256x32 memory's NWell reaches its west, east and north
+edges and runs 0.225 um past its south edge. A standard cell's NWell runs 0.24 um past its sides and 0.39 um past its
+row edge, and NW.b1 asks 1.8 um between NWells of different nets, so the south edge needs 2.415 um. With the 2 um
+halo of the runs up to r15, the cells above each 256x32 memory stood 1.79 um from its NWell, which DRC reported as
+NW.b1 (264 items on run r13).
 
 Pins
 ----

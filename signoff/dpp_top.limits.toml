@@ -57,3 +57,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_words_per_ready_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5900000.0

@@ -44,9 +44,11 @@ set tile_path [setting PHYSICAL_TILE_DATABASE build/dpp_tile/6_final.odb]
 set lef_path [setting PHYSICAL_TILE_LEF build/dpp_tile/views/dpp_tile.lef]
 set top_path [setting PHYSICAL_TOP_DATABASE build/dpp_top/6_final.odb]
 
-set tile_utilization_limit [setting PHYSICAL_TILE_UTILIZATION 58.0]
+# Each level's routed utilization must lie in a window one point wide below its target.
+set tile_utilization_target [setting PHYSICAL_TILE_UTILIZATION 58.0]
+set tile_utilization_tolerance [setting PHYSICAL_TILE_TOLERANCE 1.0]
 set top_utilization_target [setting PHYSICAL_TOP_UTILIZATION 53.0]
-set top_utilization_tolerance [setting PHYSICAL_TOP_TOLERANCE 5.0]
+set top_utilization_tolerance [setting PHYSICAL_TOP_TOLERANCE 1.0]
 set hold_limit [setting PHYSICAL_HOLD_LIMIT 8.0]
 set hold_pattern [setting PHYSICAL_HOLD_PATTERN {^hold[0-9]+$}]
 set macro_halo_um [setting PHYSICAL_MACRO_HALO 2.0]
@@ -683,10 +685,11 @@ if {$tile_block eq ""} {
   lassign [cell_areas $tile_block] tile_cell_area tile_hold_area tile_hold_cells tile_fill tile_unnamed
   set core [$tile_block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / pow([$tile_block getDbUnitsPerMicron], 2)}]
-  set utilization [expr {100 * $tile_cell_area / $core_area}]
-  judge [expr {$core_area == 0 || $utilization > $tile_utilization_limit}] tile_utilization \
-    [format "%.2f %% (%.0f um2 of cells over a core of %.0f um2, %d fill cells left out), limit %.1f %%" \
-      $utilization $tile_cell_area $core_area $tile_fill $tile_utilization_limit] {}
+  set utilization [expr {$core_area > 0 ? 100 * $tile_cell_area / $core_area : 0}]
+  set lowest [expr {$tile_utilization_target - $tile_utilization_tolerance}]
+  judge [expr {$core_area == 0 || $utilization > $tile_utilization_target || $utilization < $lowest}] tile_utilization \
+    [format "%.2f %% (%.0f um2 of cells over a core of %.0f um2, %d fill cells left out), target %.1f %%, pass from %.1f %%" \
+      $utilization $tile_cell_area $core_area $tile_fill $tile_utilization_target $lowest] {}
 }
 
 # The band is the strip between the two pin channels that span the die (over the tiles and

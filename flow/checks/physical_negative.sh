@@ -42,6 +42,8 @@ run_case tile_pin_moved "tile_lef tile_tracks tile_wires" PHYSICAL_MOVE_PIN="adc
 run_case lef_pin_moved "tile_lef top_tile_master east_west" PHYSICAL_TILE_LEF=$scratch/moved_pin.lef
 run_case limits_tightened "tile_utilization top_utilization tile_hold top_hold block_hold" \
   PHYSICAL_TILE_UTILIZATION=40 PHYSICAL_TOP_UTILIZATION=30 PHYSICAL_HOLD_LIMIT=0
+run_case utilization_below_window "tile_utilization top_utilization" \
+  PHYSICAL_TILE_UTILIZATION=70 PHYSICAL_TOP_UTILIZATION=70
 run_case hold_names_unknown "tile_hold block_hold" PHYSICAL_HOLD_PATTERN='^none$'
 
 exit $status

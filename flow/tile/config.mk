@@ -22,8 +22,10 @@ TILE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # FLOORPLAN
 export PLACE_SITE = CoreSite
-export TILE_UTILIZATION = 0.58
-export TILE_GROWTH = 1.2
+# The core is sized for 57.5%, the middle of the 57 to 58% window, from the growth measured on
+# run r07 (524,897 um2 routed over 463,528 um2 after scan).
+export TILE_UTILIZATION = 0.575
+export TILE_GROWTH = 1.132
 export TILE_MIN_WIDTH = 785.0
 export CORE_MARGIN = 10.0
 export MIN_ROUTING_LAYER = Metal2

@@ -1,5 +1,5 @@
 # UTILIZATION
-utilization 58.0 -growth 1.2 -tolerance 5.0
+utilization 58.0 -growth 1.132 -tolerance 5.0
 
 # PIN SIDES AND ORDER
 pins_on_edge south {adc_data*} -order ascending
@@ -28,6 +28,6 @@ scan_chains 2
 # FLOW SETTINGS
 setting MIN_ROUTING_LAYER Metal2
 setting MAX_ROUTING_LAYER Metal5
-setting TILE_UTILIZATION 0.58
-setting TILE_GROWTH 1.2
+setting TILE_UTILIZATION 0.575
+setting TILE_GROWTH 1.132
 setting SCAN_CHAINS 2

@@ -197,7 +197,12 @@ set small_height [microns [$small_master getHeight]]
 set tile_channel_target 15.0
 set margin_target 10.0
 set pin_channel 80.0
-set macro_halo 2.0
+
+# A 256x32 memory's NWell reaches its west, east and north edges and runs 0.225 um past its south
+# edge, and a cell's NWell runs 0.24 um past its sides and 0.39 um past the row edge. Cells must
+# keep 1.8 um of NWell spacing (NW.b1) from the memory's wells, which needs 2.415 um at the south
+# edge, so every memory keeps cells 3 um away.
+set macro_halo 3.0
 
 set tile_pitch [snap [expr {$tile_width + $tile_channel_target}] $x_pitch]
 set tile_channel [expr {$tile_pitch - $tile_width}]
@@ -206,23 +211,43 @@ set tile_y0 [snap_up $margin_target $row_height]
 set tile_top [expr {$tile_y0 + $tile_height}]
 set die_width [snap_up [expr {2 * $tile_x0 + 4 * $tile_width + 3 * $tile_channel}] $x_pitch]
 
-# The logic band lies between the two pin channels. It holds the trim and learned memories at its
-# east end and is tall enough for the top's cells at the target utilization, after the 20% that
-# the clock tree and repair add, but never less than the memories plus 60 um of logic and wiring
-# above them, which the AXI slave and registers at the east end need to route.
-set utilization_target 0.53
-set growth 1.2
+# The pair stands over the east tile and under its line buffer, so it leaves a corridor between
+# its two memories straight above that tile's line_data pins, through which the line words climb
+# to the line buffer. East of the pair a pin channel reaches the edge for the east ports.
+set line_pins {}
+foreach mterm [$tile_master getMTerms] {
+  if {[string match line_data* [$mterm getName]]} {
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    lappend line_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set east_tile_x [expr {$tile_x0 + 3 * $tile_pitch}]
+set corridor_west [expr {$east_tile_x + [tcl::mathfunc::min {*}$line_pins] - $pin_channel / 2}]
+set corridor_east [expr {$east_tile_x + [tcl::mathfunc::max {*}$line_pins] + $pin_channel / 2}]
+set shift [expr {min(0.0, $die_width - $pin_channel - $macro_halo - ($corridor_east + $small_width))}]
+set small_west [snap [expr {$corridor_west + $shift - $small_width - $macro_halo}] $x_pitch]
+set small_east [snap_up [expr {$corridor_east + $shift + $macro_halo}] $x_pitch]
+
+# The logic band lies between the two pin channels and holds the pair at its east end, where the
+# pair, its corridor and the east pin channel take a strip as tall as a memory with its halo. The
+# rest of the band takes the top's cells at 52.5%, the middle of the 52 to 53% window, after the
+# growth from scan to routing measured on run r13 (333,372 um2 routed over 225,650 um2). The band
+# is never less than the memories plus 60 um of logic and wiring above them, which the AXI slave
+# and registers at the east end need to route.
+set utilization_target 0.525
+set growth 1.477
 set room_over_memories 60.0
-set small_row_width [expr {2 * $small_width + 2 * $macro_halo + $pin_channel}]
+set pair_strip [expr {($die_width - $small_west + $macro_halo) * ($small_height + $macro_halo)}]
 set needed [expr {$cell_area * $growth / $utilization_target}]
-set band_height [expr {max($small_height + 2 * $macro_halo + $room_over_memories, \
-  ($needed + $small_row_width * ($small_height + 2 * $macro_halo)) / $die_width)}]
+set band_height [expr {max($small_height + 2 * $macro_halo + $room_over_memories, ($needed + $pair_strip) / $die_width)}]
+set band_height [snap $band_height $y_pitch]
 set band_y0 [snap_up [expr {$tile_top + $pin_channel}] $row_height]
 # The core (the rows) ends one row short of the north and south edges, so that no supply rail lies
 # on the outline, where the grid could not reach it. The line buffers sit at the top of the core.
+# The pin channel under them takes up the rounding to whole rows, so that the band keeps its height.
 set die_height [snap_up [expr {$band_y0 + $band_height + $pin_channel + $buffer_height + $row_height}] $row_height]
 set buffer_y [expr {$die_height - $row_height - $buffer_height}]
-set band_height [expr {$buffer_y - $pin_channel - $band_y0}]
+set north_channel [expr {$buffer_y - $band_y0 - $band_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site CoreSite
@@ -245,22 +270,6 @@ for {set t 0} {$t < 4} {incr t} {
   set centre [expr {$x + $tile_width / 2}]
   lappend placement [lindex $line_buffers $t] [snap [expr {$centre - $buffer_width / 2}] $x_pitch] $buffer_y
 }
-# The pair stands over the east tile and under its line buffer, so it leaves a corridor between
-# its two memories straight above that tile's line_data pins, through which the line words climb
-# to the line buffer. East of the pair a pin channel reaches the edge for the east ports.
-set line_pins {}
-foreach mterm [$tile_master getMTerms] {
-  if {[string match line_data* [$mterm getName]]} {
-    set box [[lindex [$mterm getMPins] 0] getBBox]
-    lappend line_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  }
-}
-set east_tile_x [expr {$tile_x0 + 3 * $tile_pitch}]
-set corridor_west [expr {$east_tile_x + [tcl::mathfunc::min {*}$line_pins] - $pin_channel / 2}]
-set corridor_east [expr {$east_tile_x + [tcl::mathfunc::max {*}$line_pins] + $pin_channel / 2}]
-set shift [expr {min(0.0, $die_width - $pin_channel - $macro_halo - ($corridor_east + $small_width))}]
-set small_west [snap [expr {$corridor_west + $shift - $small_width - $macro_halo}] $x_pitch]
-set small_east [snap_up [expr {$corridor_east + $shift + $macro_halo}] $x_pitch]
 lappend placement [lindex $small_memories 0] $small_west $band_y0
 lappend placement [lindex $small_memories 1] $small_east $band_y0
 set small_x [expr {$small_east + $small_width + 2 * $macro_halo}]
@@ -286,6 +295,11 @@ foreach {inst x y} $placement {
   }
 }
 
+# The halo is kept on each memory, where the placement and the project's checks read it.
+foreach memory [concat $line_buffers $small_memories] {
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $memory $halo $halo $halo $halo
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # BLOCKAGES
@@ -304,7 +318,7 @@ for {set t 0} {$t < 3} {incr t} {
   blockage $x0 0 [expr {$x0 + $tile_channel}] $tile_top 0
 }
 blockage 0 $tile_top $die_width $band_y0 1
-blockage 0 [expr {$buffer_y - $pin_channel}] $die_width $buffer_y 1
+blockage 0 [expr {$band_y0 + $band_height}] $die_width $buffer_y 1
 blockage [expr {$small_x - 2 * $macro_halo}] $band_y0 $die_width [expr {$band_y0 + $small_height + $macro_halo}] 1
 blockage [expr {$small_west + $small_width + $macro_halo}] $band_y0 [expr {$small_east - $macro_halo}] \
   [expr {$band_y0 + $small_height + $macro_halo}] 1
@@ -443,13 +457,13 @@ foreach memory $small_memories {
 }
 append report [format "south margin            %.2f um, west margin %.2f um\n" $tile_y0 $tile_x0]
 append report [format "pin channels            %.2f um over the tiles, %.2f um under the line buffers\n" \
-  [expr {$band_y0 - $tile_top}] $pin_channel]
+  [expr {$band_y0 - $tile_top}] $north_channel]
 append report [format "logic band              y %.2f to %.2f um, %.2f um tall\n" $band_y0 [expr {$band_y0 + $band_height}] $band_height]
 append report [format "north strip             %.2f um\n" [expr {$die_height - $tile_top}]]
 append report [format "top cells after scan    %.0f um2, %d flops replaced, synchronizer %s\n" $cell_area $replaced $synchronizer]
 append report [format "band area               %.0f um2 outside macros, halos and channels\n" $band_area]
-append report [format "band utilization        %.1f%% now, %.1f%% with 20%% growth (target %.0f%%)\n" \
-  [expr {100 * $cell_area / $band_area}] [expr {100 * $cell_area * $growth / $band_area}] [expr {100 * $utilization_target}]]
+append report [format "band utilization        %.1f%% now, %.1f%% with growth %.3f (target %.1f%%)\n" \
+  [expr {100 * $cell_area / $band_area}] [expr {100 * $cell_area * $growth / $band_area}] $growth [expr {100 * $utilization_target}]]
 append report [format "ports                   %d south, %d east\n" [llength $south_ports] [llength $east_order]]
 append report [format "tile pins off track     %d\n" $off_track]
 append report [format "pin partners            %d, worst offset %.3f um\n" $partners $worst_partner]

@@ -16,7 +16,7 @@ global_placement -density 0.62 -routability_driven -skip_io
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
 set moved 0
 foreach memory [concat [top_instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] [top_instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]] {
-  set below [expr {[[$memory getBBox] yMin] - round(2.0 * $dbu) - $row_height}]
+  set below [expr {[[$memory getBBox] yMin] - [[$memory getHalo] yMin] - $row_height}]
   foreach iterm [$memory getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {

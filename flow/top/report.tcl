@@ -24,12 +24,12 @@ set cell_area 0.0
 set band_cells 0.0
 set macro_area 0.0
 set band_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - $tile_top) / $dbu / $dbu}]
-set halo [expr {round(2.0 * $dbu)}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + [area_of $box]}]
     if {[$box yMin] >= $tile_top} {
+      set halo [[$inst getHalo] xMin]
       set band_area [expr {$band_area - double([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo) / $dbu / $dbu}]
     }
     continue

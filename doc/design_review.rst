@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, and reviewed a second time
 later. Items R1 to R13 come from the first review and S1 to S6 from the second. Each failing case was worked through
 the plan by hand, and the plan was fixed as stated. The fixes are part of the specification. Bench runs are named by
-their ``+test`` argument on the tile bench or the top bench.
+their ``+test`` argument on the tile bench or the top bench. The state names the runs whose records or
+reports show the item covered, and says where no run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - The slot travels with each sample. Only the first frame strobe after RUN aligns the counter, and a later strobe
        off slot 0 sets FRAME_MISALIGNED without moving it.
      - top ``align``
-     - passes (run r05)
+     - passes (runs r05, r14)
    * - R2
      - With the SRAM output registered, about five words are in flight when ``rd_ready`` drops for one cycle, against
        two words of storage, so words are lost or the readout falls to about 0.4 words per ready cycle.
@@ -32,7 +33,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - A prefetch FIFO deep enough for the round trip and the skid, and readout priority over the collector on the
        line buffers.
      - top ``stalls``, top ``workload`` (``words_per_ready_cycle`` 1.0)
-     - passes (run r05)
+     - passes, ``words_per_ready_cycle`` 1.0000 (run r05); the bench passes again in run r14
    * - R3
      - With one quiet gate for both loops, sign-sign LMS on noise walks a pole of 0.951 to zero in about 1.5 ms, and a
        gate on the filter output lets the baseline average the tails.
@@ -40,7 +41,8 @@ their ``+test`` argument on the tile bench or the top bench.
      - The pole adapts only in a tail window after a candidate, and the baseline updates only outside pulses and
        tails.
      - model convergence study, tile ``converge``
-     - passes (run r05)
+     - tile ``converge`` passes (runs r05, r07), and so does top ``sharing`` with its pole case (run r14). The
+       model's convergence study has no run record.
    * - R4
      - After a stall drops L32 to L34, the next header sent is L1's, and the receiver puts the gap before L1 and
        misplaces 31 lines.
@@ -48,13 +50,13 @@ their ``+test`` argument on the tile bench or the top bench.
      - Every header carries its line's numbers, counted on every accepted line strobe including dropped lines, from a
        header record kept for each stored line.
      - top ``drops``
-     - passes (run r05)
+     - passes (runs r05, r14)
    * - R5
      - Copy-and-clear at the line strobe loses the live sample and any hit of the strip at the bins stage.
      - low
      - Each counter is loaded with that cycle's own increment.
      - tile ``strobe``
-     - passes (run r05)
+     - passes (runs r05, r07)
    * - R6
      - A core reset between AW and W makes the slave pair that W with the next AW, so every later write is off by one,
        and a response owed at the reset is lost.
@@ -62,13 +64,13 @@ their ``+test`` argument on the tile bench or the top bench.
      - The channel state is reset only by ``s_axi_aresetn``, every ready is low during a core reset, and a request cut
        off by it is answered with SLVERR.
      - top ``core_reset``, ``axi_reset``, ``both_resets``
-     - passes (run r05)
+     - passes (runs r05, r14)
    * - R7
      - Pole 16376 plus a step of 16 stores as 8, and a zero sign taken from the MSB walks a quiet strip to the top.
      - high
      - The pole saturates at 0 and 16383, and no step is taken when either sign input is zero.
      - tile ``pole``
-     - passes (run r05)
+     - passes (runs r05, r07)
    * - R8
      - With a clock mux, ``scan_en`` falling while ``clk`` is low gives the AXI registers an edge without a ``clk``
        edge, and a 0 shifted through a scanned synchronizer resets the block mid-load.
@@ -76,7 +78,10 @@ their ``+test`` argument on the tile bench or the top bench.
      - No mux. ``axi_clk`` comes from a clock gate with ``scan_en`` on its test enable, the synchronizer is not scanned
        and test mode drives the reset from ``rst_n``.
      - scan shift simulation through every chain, crossings in every mode
-     - run pending
+     - The scan shift simulation passes through all ten chains, with two captures and no extra or missing AXI clock
+       edge (runs r10, r13, and again r15), and only the two synchronizer flops are outside the chains (run r13).
+       Crossings pass in ``func`` and ``capture`` (run r13). The crossing check does not search ``shift``, so no
+       run covers that mode.
    * - R9
      - ``rst_n`` falling just before the edge that writes trim word 77 clears the address register before the enable,
        so word 0 is overwritten and kept through the reset.
@@ -84,7 +89,7 @@ their ``+test`` argument on the tile bench or the top bench.
      - SRAM pin registers have no asynchronous reset, their enables are cleared synchronously, and the specification
        states which SRAM contents survive.
      - top ``sram_reset``
-     - passes (run r05)
+     - passes (runs r05, r14)
    * - R10
      - A 280 um north strip leaves 42 um for two pin channels beside the 833 um pair of 256x32 SRAMs, with the AXI
        logic in the same area.
@@ -92,14 +97,17 @@ their ``+test`` argument on the tile bench or the top bench.
      - A north strip of about 320 um, the pair in a second row at the east end with pins facing south, and 40 um
        channels.
      - top floorplan and global route, utilization script on the top
-     - floorplan and placement done (run r04); global route pending
+     - Built with a 468.72 um north strip and 80 um channels. Global route has no overflow (run r04), and the top
+       routes with 0 violations (runs r08, r13). The utilization script fails on the top band, 55.75% against 53%
+       (run r13), which stands in signoff/pending.
    * - R11
      - The SRAM's clock-to-output of 5.48 ns at slow with derate leaves about 1.1 ns, while the read data travels up to
        2.4 mm through a 4:1 select.
      - high
      - Each wrapper registers ``A_DOUT`` at the macro pins, and every read has two cycles of latency.
      - placed timing at slow, SRAM paths in the run record
-     - run pending
+     - SRAM read paths have 1.19 ns of slack or more after placement, with ideal clocks (run r04). Sign-off setup at
+       slow passes in every mode, +0.100 ns worst (run r13).
    * - R12
      - The neighbour exchange has about 5 ps of hold margin at fast, since derate and 0.1 ns of pin skew take 0.185 ns
        of 0.19 ns.
@@ -107,13 +115,15 @@ their ``+test`` argument on the tile bench or the top bench.
      - Exchange registers at the tile edges within 50 ps in the tile tree, and input budgets that model the partner's
        earliest launch, so hold repair adds delay buffers.
      - flat timing at fast
-     - exchange registers within 39 ps at slow in the tile's trial tree (run r06); flat timing pending
+     - Flat timing passes on every exchange path, hold 0.351 ns or more at fast and 0.903 ns or more at slow, setup
+       4.88 ns or more (run r13). Exchange registers lie within 39 ps at slow in the tile tree (runs r06, r07).
    * - R13
      - Sized on its synthesized area, the tile would be placed at 67 to 70% once the tree and repairs add 15 to 20%.
      - medium
      - Tile core area is the synthesized area after scan x 1.2 / 0.58.
      - utilization script on the routed tile
-     - rule applied at the floorplan (run r03); routed figure pending
+     - Rule applied at the floorplan (run r03). The routed tile fills 54.73% of its core, under the 58% target
+       (run r07), and the physical check passes it (run r13).
    * - S1
      - A photon shared by strips 7 and 8 that peaks between their samples gives candidates in different rotations, so
        both strips count it, for 3/4 of arrival times at a slot 3 to slot 0 seam.
@@ -121,21 +131,21 @@ their ``+test`` argument on the tile bench or the top bench.
      - Each candidate is compared with the neighbour candidates within three cycles either side, decided one rotation
        later, and equal amplitudes go to the lower strip.
      - tile ``sharing``, top ``sharing``
-     - passes (run r05)
+     - tile ``sharing`` passes (runs r05, r07), top ``sharing`` passes (runs r05, r14)
    * - S2
      - The gate closes after the peak and four tail samples are averaged, so with one 2000 LSB pulse every 50 samples
        the baseline settles about 220 LSB high, varying with the rate.
      - high
      - The average takes a per-strip copy of the raw sample delayed by D = 7, and the gate lag is exactly 3 samples.
      - tile ``converge``, tile ``arith``
-     - passes (run r05)
+     - passes (runs r05, r07)
    * - S3
      - A core reset that clears the phase register can give ``axi_clk`` a runt pulse, and the frozen phase then stops
        ``axi_clk`` or runs it at 140 MHz while the AXI slave must keep its state.
      - high
      - The phase register and ``axi_phase`` have no reset. The four-state simulation deposits a start value.
      - four-state simulation, top ``core_reset``, ``both_resets``
-     - bench runs pass (run r05); four-state reset check passes in CI
+     - bench runs pass (runs r05, r14); the four-state reset check passes (runs r09, r15)
    * - S4
      - ``rst_n`` falling as an AXI write to trim word 0x55 moves into the pin registers can capture a mixed address
        such as 0x15 while the enable still captures the write.
@@ -143,7 +153,8 @@ their ``+test`` argument on the tile bench or the top bench.
      - The core reset asserts as well as releases on ``clk`` edges, and STA times it into the SRAM pin registers'
        logic.
      - top ``sram_reset``, recovery and removal in sign-off timing
-     - bench run passes (run r05); sign-off timing pending
+     - Bench run passes (runs r05, r14). Sign-off timing passes recovery and removal in every mode and corner
+       (run r13).
    * - S5
      - With the serializer capturing at the ``clk`` pin, the readout data must leave by 3.74 ns, which leaves 0.24 ns
        after 3.5 ns of clock insertion, and ADC data needs over 3 ns of hold delay.
@@ -151,7 +162,8 @@ their ``+test`` argument on the tile bench or the top bench.
      - Documented. Port budgets count from the mean clock arrival at the port registers, and the integrator clocks the
        ADC and the serializer with the block's published insertion delay, recorded per corner in the runs table.
      - sign-off timing of the port budgets, clock-tree run
-     - run pending
+     - Sign-off timing meets every port budget against the mean arrival in every mode and corner (run r13). The
+       insertion of run r13 per corner is published in the integration notes.
    * - S6
      - When lines are dropped across a frame strobe, the receiver sees consecutive line numbers, for example 59 of one
        frame and 60 of the next, and merges two frames.
@@ -159,4 +171,4 @@ their ``+test`` argument on the tile bench or the top bench.
      - The header carries ``line_count``, which counts every accepted line strobe since the core reset and is never
        cleared by a frame strobe, beside ``frame_line``.
      - top ``drops``
-     - passes (run r05)
+     - passes (runs r05, r14)

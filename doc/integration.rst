@@ -2,31 +2,332 @@
 Svishtov-DPP integration notes
 =================================
 
-The block is delivered as a hardened macro with four copies of one hardened tile inside. The chip sees only the top
-ports of the interface specification. These notes cover what the chip around the block must do so that the block's
-figures hold.
+The block (``dpp_top``) is delivered as one hard macro. It contains four copies of the hardened tile (``dpp_tile``)
+in a row along its south edge and the kit's six SRAMs in its north strip, and the chip sees only the top ports of the
+interface specification. These notes give what the chip must do to place, power, clock and test the block so that
+its sign-off figures hold.
+
+The block is being floorplanned again, so every figure of the layout stands in section Figures of the current layout,
+with the run that made it, and is refreshed from the next run. Everything else here comes from the constraints and
+the flow's scripts.
 
 
-Clocks and the reference edge
-=============================
+Placement
+=========
 
-``clk`` enters at the east end. Every port budget counts from the mean clock arrival at the block's port registers,
-not from the ``clk`` pin. So the chip must clock the ADC bank, the serializer, the strobe source and the AXI4-Lite
-master with the block's published insertion delay, which is that mean arrival at each corner. The figures come from
-the block's clock-tree run and are recorded in the runs table for the slow, typical and fast corners. The block keeps
-its insertion close to the planned 3.5 ns. The reason and the budgets are given in the specification, section Port
-budgets and the reference edge.
+The outline is a rectangle (see section Figures of the current layout). The block is placed R0, with its south edge
+facing the ADC bank. The strips ascend from west to east along that edge in the ADC bank's pin order, so a mirrored
+or rotated placement would reverse or move them, and the views are made for R0 only.
 
-The figures of the current layout come from run r13, the sign-off command's timing of the top with extracted
-parasitics, after the ECO rounds brought the top's gated branches to the tiles' register arrival. They are
-estimates until the top signs off, because its clock tree may still change.
+- The block uses every routing layer of the kit. Signals run on Metal1 to Metal5, the power grid on Metal1, Metal5
+  and TopMetal1, and TopMetal2 straps cross the whole block. The chip places and routes nothing over the outline.
+- The block's cell rows reach its west and east edges and stop one row (3.78 um) inside its south and north edges.
+  No run has given a halo for the chip's cells beside the block, so the chip's DRC with the block's GDS merged in is
+  the check at the boundary.
+- The block's signal tracks start at its origin, 0.48 um apart in x on Metal2 and Metal4 and 0.42 um apart in y on
+  Metal1, Metal3 and Metal5. An origin on multiples of those pitches keeps every pin on a chip track.
+
+
+Pins and port budgets
+=====================
+
+South pins are 0.2 x 0.8 um on Metal2, each straight below its tile pin. East pins are 0.8 x 0.2 um on
+Metal3, within the north strip's height, in this order from south to north: ``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``, ``line_strobe``, ``frame_strobe``, ``rst_n``, ``clk``, ``axi_phase``, ``s_axi_aresetn``, then the
+AW, W, B, AR and R channels. The pin order file of the views lists every port with its edge, layer and position, and
+it is the reference for the chip's routing.
+
+The budgets are the SDC's outside delays (flow/constraints/dpp_top_ports.sdc). Each counts from a reference edge,
+which is the rising edge of ``clk`` at the block's ``clk`` pin delayed by the block's published insertion of that
+corner (section Clocks).
+
+- An input budget of X means that the input changes no earlier than the reference edge and settles no later than X
+  after it.
+- An output budget of X means that the output changes no earlier than the reference edge and settles X before the
+  next reference edge. That X is the chip's, for its wire, its capture register's setup and any difference between
+  its clock and the reference edge.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 6 7 17 20 24
+
+   * - port
+     - dir
+     - width
+     - edge, layer
+     - reference edge
+     - budget, max and min (ns)
+   * - ``adc_data``
+     - in
+     - 96
+     - south, Metal2, under each tile
+     - ``clk``
+     - 2.9, 0
+   * - ``rd_data``, ``rd_valid``, ``rd_last``
+     - out
+     - 34
+     - south, Metal2, under ``u_tile1``
+     - ``clk``
+     - 3.2, 0
+   * - ``rd_ready``
+     - in
+     - 1
+     - south, Metal2, under ``u_tile1``
+     - ``clk``
+     - 3.2, 0
+   * - ``line_strobe``, ``frame_strobe``
+     - in
+     - 2
+     - east, Metal3
+     - ``clk``
+     - 3.6, 0
+   * - ``axi_phase``
+     - out
+     - 1
+     - east, Metal3
+     - ``clk``
+     - 3.2, 0
+   * - ``s_axi_*`` inputs, ``s_axi_aresetn`` included
+     - in
+     - 66
+     - east, Metal3
+     - ``axi_clk``
+     - 7.1, 0
+   * - ``s_axi_*`` outputs
+     - out
+     - 41
+     - east, Metal3
+     - ``axi_clk``
+     - 7.1, 0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - east, Metal3
+     - ``clk``
+     - a quarter of the period, 0 (10 in ``shift``, 1.786 in ``func`` and ``capture``)
+   * - ``clk``
+     - in
+     - 1
+     - east, Metal3
+     -
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - east, Metal3
+     - none, asynchronous
+     - 7.142 inside the block, pin to the reset synchronizer, no hold check
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - east, Metal3
+     - none, static in each mode
+     -
+
+Every input, ``clk`` included, is timed as driven by a ``sg13g2_buf_4``, and every output with a load of 10 fF. A
+weaker driver or a longer wire at the pin moves the block's timing and must be checked with the block's Liberty.
+
+The readout bus leaves registers in the top and crosses ``u_tile1`` through buffers alone, and ``rd_ready`` takes the
+same route upwards. The whole path lies inside the block and is timed there, so the chip sees ordinary clocked ports.
+
+
+Clocks
+======
+
+The block takes one clock, ``clk`` at 7.142 ns. ``axi_clk`` is made inside the block, by a clock gate that passes
+every second ``clk`` edge. The published insertion of a clock is the mean clock arrival, from the ``clk`` pin, at the
+block's port registers of that clock, and it is the reference edge of every budget above. It comes from the sign-off
+timing of the current layout, one figure per corner (section Figures of the current layout).
+
+- The ``clk`` figure is the reference of the ADC input, the readout bus, the strobes, ``axi_phase`` and the scan
+  ports. The chip must clock the ADC bank's output registers, the serializer's capture registers and the strobe
+  source so that their clock edge arrives with the block's port registers', that is, at the ``clk`` pin's edge plus
+  the published insertion, at every corner.
+- Any difference is the chip's and comes out of the outside budget. An ADC clock late by d takes d of the 2.9 ns. An
+  ADC clock early by d must be covered by the ADC's minimum clock-to-output and wire, because the block allows no
+  change before the reference edge, and its own hold margin on ``adc_data`` is small at the fast corner. The
+  serializer is the mirror case.
+- The insertion differs widely between the slow and fast corners, so a matching delay in the chip's tree must track
+  the block's tree across corners and be checked at each of them.
+- The block's Liberty gives the port timing from the ``clk`` pin with the insertion inside, so the chip's timing with
+  it checks the match directly.
+
+AXI4-Lite master and axi_phase
+------------------------------
+
+The AXI4-Lite budgets count from the ``axi_clk`` figure, the mean arrival of ``axi_clk`` at the AXI port registers.
+``axi_phase`` is a registered output that is high in the ``clk`` cycle that ends on a rising edge of ``axi_clk``.
+
+- The master runs on ``clk``, with its clock matched to the ``axi_clk`` figure, and uses ``axi_phase`` directly as the
+  clock enable of every register that drives or samples ``s_axi_*``. Its registers then move only at the ``clk``
+  edges that are rising edges of ``axi_clk`` inside the block.
+- ``axi_phase`` has 3.2 ns of the ``clk`` cycle outside the block for its wire and the master's enable logic.
+- A path between the master and an ``s_axi_*`` port is therefore a two-cycle path of ``clk``, and the chip's
+  constraints must say so, with that reason, or time the master on a divided clock in phase with ``axi_phase``.
+- ``axi_phase`` has no reset and toggles in every ``clk`` cycle from power-up and through a core reset. The master
+  must follow it and keep no divider of its own.
+
+
+Resets
+======
+
+``rst_n`` is asynchronous at the pin and active low. ``clk`` must run while it is low, because the block
+synchronizes the assertion as well as the release. ``s_axi_aresetn`` is synchronous to ``axi_clk`` and comes from the
+master's side, from a register enabled by ``axi_phase``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum length
+     - condition
+   * - ``rst_n``
+     - 4 ``clk`` cycles low
+     - ``clk`` running. The core reset asserts and releases four ``clk`` edges after the pin (five when the first
+       synchronizer flop resolves late).
+   * - ``s_axi_aresetn``
+     - 2 ``axi_clk`` cycles (4 ``clk`` cycles) low
+     - The master is held in reset over the same cycles.
+
+What each reset does alone and together is given in the specification, section Resets, and the AXI outcomes in the
+interface specification, section Resets and requests in flight. After a core reset the tile trims and the settings
+registers read 0. Software loads the trims with CTRL.TRIM_LOAD (the trim SRAM keeps its contents through the reset),
+writes the settings and sets CTRL.RUN, and the next frame strobe aligns the lanes.
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS at 1.2 V. The SRAMs' periphery and array supplies are joined to VDD
+inside the block.
+
+- The supply pins are the ends of the block's TopMetal2 straps, 2.8 um wide at a pitch of 20 um for each supply, on
+  the west and east edges. The straps run east to west across the whole block, over the tiles too, and join the
+  tiles' TopMetal1 supply pins.
+- TopMetal2 is the kit's top layer, so the chip connects to the strap ends at the edges, with straps of its own at the
+  same y, and never from above.
+- The IR-drop figures hold with every strap end on both edges at the supply. A chip that connects fewer ends must run
+  the drop again.
+
+The static IR drop inside the block is measured from its own pins, and the specification shares its 2% per rail as
+1% in the tile and 1% in the top. The tile's drop counts from its TopMetal1 pins and the top's from the block's
+TopMetal2 strap ends, so the two add for a cell in a tile (section Figures of the current layout). The chip's own
+grid drop up to the strap ends adds to both.
+
+
+Test
+====
+
+Full scan runs in ten chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 2t and 2t + 1 are tile t's
+two chains, and chains 8 and 9 hold the top's own flops. The only flops outside the chains are the two of the reset
+synchronizer. The modes and their settings are given in the specification, section Modes.
+
+- In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every scan flop shifts on ``clk`` at 40 ns (25 MHz), because
+  ``scan_en`` holds the AXI clock gate open.
+- In ``capture`` (``test_mode`` = 1, ``scan_en`` = 0) ``clk`` runs at speed and the AXI clock gate divides, so the
+  AXI registers capture only when the loaded phase register enables the gate.
+- ``scan_en`` may change only while ``clk`` is low.
+- In test mode ``rst_n`` drives the reset tree directly. The tester holds it high through shift and capture and
+  changes it only while ``clk`` is stopped.
+- In the application ``test_mode`` and ``scan_en`` are held at 0, ``scan_in`` may be tied to 0 and ``scan_out`` is
+  left open.
+
+
+Metal fill and density
+======================
+
+The block carries no metal fill, and its DRC did not check density. The chip must therefore fill the block's area
+with the rest of the die, on every layer that the kit's density rules cover (the kit's KLayout filler macros for
+Activ and GatPoly, for Metal1 to Metal5 and for TopMetal1 and TopMetal2), and run the density rules on the whole
+chip.
+
+Fill adds capacitance that the block's SPEF does not hold. The block's margins are small (section Figures of the
+current layout), so the chip must extract the block again with its fill and repeat the block's timing before it
+relies on the delivered SPEF and Liberty.
+
+
+Antennas
+========
+
+The tile's LEF abstract carries no antenna gate or diffusion areas, and the sign-off command's antenna check of the
+top could not check the tiles' inputs for that reason. The chip's wire to a block input adds its area to the gates
+behind the pin, and unless the block's LEF carries those areas the chip's router cannot see them. The chip must
+therefore either place a diode on each input wire next to the pin or check every port net with the kit's antenna deck
+on the merged GDS, which sees the gates inside.
+
+The kit's stricter antenna deck, in which diodes no longer excuse a net, finds one gate of the block at 202.0 against
+200, at an input pin of the learned SRAM (position in section Figures of the current layout, in the block's own
+coordinates). The SRAM's LEF carries no antenna area. The kit's notes let a ratio up to 220 stand at such a pin. The
+net lies wholly inside the block, so the chip's routing cannot change it, and a strict-deck run on the chip will list
+it.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels into build/views/. The tile's views are delivered as well as the
+block's, because the block's netlist and layout hold the tile as a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents, for ``dpp_tile`` and for ``dpp_top``
+   * - GDS
+     - the full layout. The block's GDS holds the tiles' and the kit's SRAMs' layouts.
+   * - LEF
+     - the abstract: outline, pins, supply pins and obstructions
+   * - Liberty
+     - timing at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - Verilog netlist
+     - the final netlist. The block's holds the tile as a cell.
+   * - SPEF
+     - parasitics at each of the three corners
+   * - SDC
+     - one file for each mode (``func``, ``shift``, ``capture``)
+   * - pin order file
+     - every port with its edge, layer and position
+
+A views check compares the block's Liberty setup and hold at a few ports with flat timing of the block. No run has
+recorded the views yet. The tile's LEF and Liberty of run r07 are the ones that the top's flow and sign-off use.
+
+
+Estimates and what was not checked
+==================================
+
+These figures rest on an abstract or a partial model and are estimates:
+
+- Timing through the block's or the tile's Liberty is a model of the layout, not the layout. The top's sign-off
+  timing reads the tiles as their Liberty, and flat timing of the whole block on the extraction of both levels
+  checks the paths between the levels (run r13).
+- The kit has no SRAM model at 1.32 V, -40 C, so the fast corner reads the SRAMs' 1.32 V, -55 C model (run r13's
+  sign-off timing).
+- Power and static IR drop are typical-corner figures from one workload, with the SRAMs' power from their typical
+  Liberty and each tile at the power of its own run.
+- The sign-off command's DRC reads the kit's SRAMs as black boxes, and its antenna check sees no antenna area at their
+  pins. Its DRC of the top is open on ``NW.b1`` inside the two 256x32 SRAMs alone, a fault of the black box. On the
+  flow's GDS, where the SRAMs keep their layout, the kit's well rules find nothing (run r13).
+
+Not checked on the block: metal density, timing with fill, and the strict antenna deck by ``make signoff`` (it runs
+by hand).
+
+
+Figures of the current layout
+=============================
+
+Every figure below is from run r13, the block's current layout, unless its row names another run. The timing figures
+come from the whole sign-off run of run r13 (build/signoff/dpp_top_full), the layout from its floorplan report and
+DEF, the scan figures from the scan shift simulation and the antenna figure from its record.
+
+.. list-table:: Published insertion, mean clock arrival from the ``clk`` pin at the port registers (run r13)
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - corner
-     - mean arrival at the ``clk`` port registers (ns)
-     - mean arrival at the ``axi_clk`` port registers (ns)
+     - ``clk`` (ns)
+     - ``axi_clk`` (ns)
    * - slow (1.08 V, 125 C)
      - 3.592
      - 3.616
@@ -37,71 +338,45 @@ estimates until the top signs off, because its clock tree may still change.
      - 1.514
      - 1.522
 
-The AXI4-Lite master runs on ``clk`` and uses ``axi_phase`` as its clock enable, so its registers move only at the
-``clk`` edges that are rising edges of ``axi_clk`` inside the block. ``s_axi_aresetn`` comes from the master's side in
-the same way, because the block samples it on ``axi_clk``. ``axi_phase`` has no reset and toggles in every
-``clk`` cycle from power-up, also through a core reset.
+.. list-table:: Layout, power, timing and test (run r13)
+   :header-rows: 1
+   :widths: 30 52 18
 
-
-Resets
-======
-
-``rst_n`` is asynchronous at the pin, and ``clk`` must run while it is low, because the block synchronizes its
-assertion too. It must be low for at least 4 ``clk`` cycles, and ``s_axi_aresetn`` for at least 2 ``axi_clk``
-cycles, with the master held in reset over the same cycles. What each reset does alone and together is given in the
-specification, section Resets, and the AXI outcomes in the interface specification, section Resets and requests in
-flight.
-
-After a core reset the tiles' trim registers are 0, and the settings registers are 0. Software loads the trims with
-CTRL.TRIM_LOAD (the trim SRAM keeps its contents through the reset), writes the settings, sets CTRL.RUN, and the next
-frame strobe aligns the lanes.
-
-
-Tie-offs
-========
-
-Inside the block:
-
-- Tile 0's ``nbr_w_in`` and tile 3's ``nbr_e_in`` are tied to zero, so strips 0 and 31 have no outside neighbour.
-- The feedthrough inputs of ``u_tile0``, ``u_tile2`` and ``u_tile3`` are tied, and their feedthrough outputs are left
-  open.
-- The SRAMs' BIST ports are tied off and ``A_DLY`` is tied high.
-
-At the chip, ``test_mode`` and ``scan_en`` must be held at 0 in the application, and ``scan_in`` may be tied to 0.
-``scan_out`` carries the chain outputs once the flow has stitched the chains.
-
-
-Feedthrough
-===========
-
-The readout bus (``rd_data``, ``rd_valid``, ``rd_last``) leaves registers in the top, crosses ``u_tile1`` from its
-north edge to its south edge through buffers only, and reaches the south pins straight below the tile's feedthrough
-pins. ``rd_ready`` takes the same route upwards. The whole path, about 900 um, lies inside the block and is timed in
-the block's flat timing at both corners, so the chip sees ordinary clocked ports with the budgets of the interface
-specification.
-
-
-Pins and power
-==============
-
-The pin order file delivered with the views lists every port with its edge and its order along that edge, and it is
-the reference for the chip's routing. On the south edge the ADC bits run west to east, strips ascending, LSB first,
-each tile's 24 bits under that tile, and the readout bus sits under ``u_tile1``. The AXI4-Lite port, ``clk``,
-``rst_n``, the strobes, ``axi_phase`` and the scan and test ports sit at the east end, within the north strip's
-height.
-
-Signals use Metal1 to Metal5. The block's power enters at the ends of its TopMetal2 straps on the east and west edges.
-The block is signed off at 1% of static IR drop in each tile and 1% in the top, so the chip's grid up to those points
-adds its own drop on top of that.
-
-
-Hand-off views
-==============
-
-For the tile and for the block:
-
-- GDS and LEF.
-- Liberty at each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
-- The final netlist, SPEF and the SDC of each mode (``func``, ``capture``, ``shift``).
-
-The pin order file comes with the block's views.
+   * - figure
+     - value
+     - run
+   * - outline
+     - 4064.16 x 1481.76 um
+     - r13
+   * - south pins (y = 0)
+     - ``adc_data`` at x 72.48 to 3691.68 um, ``rd_*`` at x 1748.16 to 1971.36 um
+     - r13
+   * - east pins (on the east edge)
+     - y 1019.76 to 1475.04 um
+     - r13
+   * - supply pins on TopMetal2
+     - 146 VDD and 148 VSS strap ends, VSS at y = 20k to 20k + 2.8 um, VDD at y = 20k + 4.8 to 20k + 7.6 um but for
+       none at y = 1004.8 um
+     - r13
+   * - static IR drop, tile, from its pins
+     - 0.116% (1.39 mV, VSS)
+     - r07
+   * - static IR drop, top, from the strap ends
+     - 0.576% (6.92 mV, VDD)
+     - r13
+   * - power at typical, workload (estimate)
+     - 177 mW
+     - r13
+   * - sign-off slack of the top
+     - setup +0.100 ns at slow, hold +0.073 ns at fast
+     - r13
+   * - flat slack of the block
+     - setup +0.019 ns at slow, hold +0.014 ns at fast (on ``adc_data[49]``)
+     - r13
+   * - scan chains
+     - 2541 flops in chains 0, 2, 4 and 6, 2540 in chains 1, 3, 5 and 7, 1250 in chains 8 and 9, no lockup latch and
+       no inversion
+     - r13
+   * - strict antenna deck
+     - one gate at 202.0 (Metal1 to Metal5) at x 3230.6, y 1097.3 um, an input pin of the learned SRAM
+     - r12, r13

@@ -56,11 +56,17 @@ set report_file [file join $output flat_timing_$corner.rpt]
 set paths_file [file join $output flat_timing_${corner}_paths.rpt]
 file delete -force $paths_file
 
-set kit [setting PDK_ROOT ""]/ihp-sg13g2/libs.ref
+# The standard cells are read from the platform, as in the flow and the sign-off command. The kit's own,
+# later revision of sg13g2_stdcell has other delays and pin capacitance ranges, which cost 0.081 ns of
+# setup slack on run r13's worst path. The SRAM models are the kit's, whose content the sign-off command
+# also times with (the platform's 256x64 copy differs only in one pin's capacitance limit).
+set platform_libraries [setting FLOW_HOME ""]/platforms/ihp-sg13g2/lib
+set kit_libraries [setting PDK_ROOT ""]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set cell_library $platform_libraries/sg13g2_stdcell_$cell_corner.lib
 set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$memory_corner.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$memory_corner.lib]
+  $cell_library \
+  $kit_libraries/RM_IHPSG13_1P_256x64_c2_bm_bist_$memory_corner.lib \
+  $kit_libraries/RM_IHPSG13_1P_256x32_c2_bm_bist_$memory_corner.lib]
 set top_netlist [setting FLAT_TOP_NETLIST build/dpp_top/6_final.v]
 set top_parasitics [setting FLAT_TOP_SPEF build/dpp_top/6_final.spef]
 set tile_netlist [setting FLAT_TILE_NETLIST build/dpp_tile/6_final.v]
@@ -74,7 +80,9 @@ foreach tile $tiles {
 set without_top_parasitics [expr {[setting FLAT_WITHOUT_TOP_SPEF 0] eq "1"}]
 
 note "Flat timing of dpp_top, corner $corner, mode func"
-note "  sg13g2_stdcell_$cell_corner, RM_IHPSG13_1P_*_$memory_corner"
+foreach library $libraries {
+  note "  library          $library"
+}
 note "  top netlist      $top_netlist"
 note "  top parasitics   [expr {$without_top_parasitics ? "none (FLAT_WITHOUT_TOP_SPEF=1)" : $top_parasitics}]"
 note "  tile netlist     $tile_netlist"
@@ -125,6 +133,13 @@ foreach file [lsort -unique $inputs] {
 if {$failures} {
   finish
 }
+set channel [open $cell_library]
+set header [read $channel 4000]
+close $channel
+if {![regexp {revision\s*:\s*"\$Revision:\s*([^\s$]+)} $header -> cell_revision]} {
+  set cell_revision unknown
+}
+note "  cell revision    $cell_revision"
 
 # DESIGN
 check "design" {

@@ -576,6 +576,13 @@ free cycle. The outcomes seen at the ports are given in the interface specificat
      - learned writer
      - the AXI read waits and its response comes later
 
+The learned writer's pass starts at the edge ``f`` that captures the frame strobe. It reads ``lrn_data`` from edge
+``f + 1`` on, and STATUS.LEARNED_BUSY is set until the pass ends, at most 160 cycles after the strobe. The order of
+the words within the pass is not fixed. Because B is visible on ``lrn_data`` six cycles after the capture of its
+sample and p seven, and each strip takes a sample every fourth cycle, a learned baseline must equal the strip's state
+after a sample captured in run cycles ``f - 9`` to ``E - 7``, and a pole ``f - 10`` to ``E - 8``, where ``E`` is the
+edge by which LEARNED_BUSY reads clear. The top bench checks every learned word against that window.
+
 
 Memories and wrappers
 =====================

@@ -7,7 +7,8 @@ module dpp_top_tb;
   // SIZES AND LIMITS
   localparam int ADC_DEPTH = 4096;
   localparam int LINE_DEPTH = 4096;
-  localparam int INFO_DEPTH = 8192;
+  localparam int INFO_DEPTH = 16384;
+  localparam int LEARNED_DEPTH = 12288;
   localparam int MAX_LINES = 1024;          // accepted line strobes in one core reset epoch
   localparam int MAX_CASE_LINES = 128;
   localparam int MAX_FRAMES = 64;
@@ -17,6 +18,7 @@ module dpp_top_tb;
   localparam int SYNC_EDGES = 4;            // core reset latency from the pin, in clk edges
   localparam int ERROR_LIMIT = 20;
   localparam int RESPONSE_TIMEOUT = 3000;   // clk cycles
+  localparam int LEARNED_PASS_LIMIT = 160;  // run cycles from a frame strobe to the end of the writer's pass
   localparam logic [31:0] VECTOR_MAGIC = 32'h54425631;
 
   // REGISTER MAP
@@ -56,6 +58,7 @@ module dpp_top_tb;
   localparam logic [7:0] TAG_HEADER = 8'h30;
   localparam logic [7:0] TAG_PILEUP_EVENT = 8'h31;
   localparam logic [7:0] TAG_LEARNED = 8'h40;
+  localparam logic [7:0] TAG_LEARNED_SPAN = 8'h41;
   localparam logic [7:0] TAG_READY_LOW = 8'h50;
   localparam logic [7:0] TAG_END = 8'hFF;
 
@@ -183,7 +186,12 @@ module dpp_top_tb;
   int     frame_count;
   int     frame_cycle [MAX_FRAMES];
   int     learned_count;
-  logic [63:0] learned_record [4096];
+  logic [63:0] learned_record [LEARNED_DEPTH];
+  int     span_count;
+  int     span_first [MAX_FRAMES];
+  int     span_last [MAX_FRAMES];
+  int     pass_end [MAX_FRAMES];         // run cycle by which the learned writer's pass had ended
+  logic [31:0] learned_read [MAX_FRAMES][64];
   int     window_count;
   int     window_start [8];
   int     window_length [8];
@@ -946,19 +954,73 @@ module dpp_top_tb;
     end
   endtask
 
+  // BLOCKING TRANSFERS
+
+  // The tests hand each blocking transfer to one process and wait for it. Verilator inlines a task at
+  // every call, so transfers written out at each call made the bench one very long function to compile.
+  bit          transfer_pending = 1'b0;
+  bit          transfer_write;
+  int          transfer_check;      // 0 none, 1 the response, 2 the response and the read data
+  logic [11:0] transfer_address;
+  logic [31:0] transfer_data;       // write data, or the expected read data
+  logic [3:0]  transfer_strobes;
+  logic [31:0] transfer_mask;
+  logic [1:0]  transfer_expected;
+  string       transfer_what;
+  logic [31:0] transfer_value;
+  logic [1:0]  transfer_response;
+
+  initial forever begin
+    wait (transfer_pending);
+    if (transfer_write) begin
+      write_start(transfer_address, transfer_data, transfer_strobes, 0, 0);
+      write_wait($sformatf("address %03h", transfer_address));
+      transfer_response = wr_resp;
+      if (wr_resp == OKAY)
+        note_write(transfer_address, transfer_data, transfer_strobes);
+      if (transfer_check > 0 && wr_resp !== transfer_expected)
+        report($sformatf("write %08h to %03h (strobes %04b): response %02b, expected %02b", transfer_data,
+                         transfer_address, transfer_strobes, wr_resp, transfer_expected));
+    end
+    else begin
+      read_start(transfer_address, 0);
+      read_wait($sformatf("address %03h", transfer_address));
+      transfer_value = rd_value;
+      transfer_response = rd_resp;
+      if (transfer_check == 1 && rd_resp !== OKAY)
+        report($sformatf("read %03h: response %02b, expected OKAY", transfer_address, rd_resp));
+      else if (transfer_check == 2 && rd_resp !== transfer_expected)
+        report($sformatf("read %03h (%s): response %02b, expected %02b", transfer_address, transfer_what, rd_resp,
+                         transfer_expected));
+      else if (transfer_check == 2 && (rd_value & transfer_mask) !== (transfer_data & transfer_mask))
+        report($sformatf("read %03h (%s): %08h, expected %08h (mask %08h)", transfer_address, transfer_what,
+                         rd_value, transfer_data, transfer_mask));
+    end
+    transfer_pending = 1'b0;
+  end
+
+  task automatic hand_over();
+    transfer_pending = 1'b1;
+    wait (!transfer_pending);
+  endtask
+
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes, output logic [1:0] response);
-    write_start(address, data, strobes, 0, 0);
-    write_wait($sformatf("address %03h", address));
-    response = wr_resp;
-    if (response == OKAY)
-      note_write(address, data, strobes);
+    transfer_write = 1'b1;
+    transfer_check = 0;
+    transfer_address = address;
+    transfer_data = data;
+    transfer_strobes = strobes;
+    hand_over();
+    response = transfer_response;
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    read_start(address, 0);
-    read_wait($sformatf("address %03h", address));
-    data = rd_value;
-    response = rd_resp;
+    transfer_write = 1'b0;
+    transfer_check = 0;
+    transfer_address = address;
+    hand_over();
+    data = transfer_value;
+    response = transfer_response;
   endtask
 
   function automatic void note_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
@@ -970,11 +1032,13 @@ module dpp_top_tb;
   endfunction
 
   task automatic write_check(logic [11:0] address, logic [31:0] data, logic [3:0] strobes, logic [1:0] expected);
-    logic [1:0] response;
-    axi_write(address, data, strobes, response);
-    if (response !== expected)
-      report($sformatf("write %08h to %03h (strobes %04b): response %02b, expected %02b", data, address, strobes,
-                       response, expected));
+    transfer_write = 1'b1;
+    transfer_check = 1;
+    transfer_address = address;
+    transfer_data = data;
+    transfer_strobes = strobes;
+    transfer_expected = expected;
+    hand_over();
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);
@@ -982,20 +1046,22 @@ module dpp_top_tb;
   endtask
 
   task automatic read_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, logic [1:0] expected_response, string what);
-    logic [31:0] data;
-    logic [1:0] response;
-    axi_read(address, data, response);
-    if (response !== expected_response)
-      report($sformatf("read %03h (%s): response %02b, expected %02b", address, what, response, expected_response));
-    else if ((data & mask) !== (expected & mask))
-      report($sformatf("read %03h (%s): %08h, expected %08h (mask %08h)", address, what, data, expected, mask));
+    transfer_write = 1'b0;
+    transfer_check = 2;
+    transfer_address = address;
+    transfer_data = expected;
+    transfer_mask = mask;
+    transfer_expected = expected_response;
+    transfer_what = what;
+    hand_over();
   endtask
 
   task automatic read_value(logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axi_read(address, data, response);
-    if (response !== OKAY)
-      report($sformatf("read %03h: response %02b, expected OKAY", address, response));
+    transfer_write = 1'b0;
+    transfer_check = 1;
+    transfer_address = address;
+    hand_over();
+    data = transfer_value;
   endtask
 
   task automatic check_registers(string what);
@@ -1101,6 +1167,7 @@ module dpp_top_tb;
     strobe_count = 0;
     frame_count = 0;
     learned_count = 0;
+    span_count = 0;
     window_count = 0;
     pre_first = 0;
     pre_done = 1'b0;
@@ -1155,8 +1222,14 @@ module dpp_top_tb;
           pileup_event_count++;
         end
         TAG_LEARNED: begin
-          learned_record[learned_count] = entry;
+          if (learned_count < LEARNED_DEPTH)
+            learned_record[learned_count] = entry;
           learned_count++;
+        end
+        TAG_LEARNED_SPAN: begin
+          span_first[entry[55:48]] = 32'(signed'(entry[47:24]));
+          span_last[entry[55:48]] = 32'(signed'(entry[23:0]));
+          span_count++;
         end
         TAG_READY_LOW: begin
           window_start[window_count] = 32'(signed'(entry[55:32]));
@@ -1174,6 +1247,9 @@ module dpp_top_tb;
     end
     if (!ended)
       report($sformatf("vector file %s has no end record", name));
+    if (learned_count > LEARNED_DEPTH)
+      report($sformatf("vector file %s has %0d learned records, the bench holds %0d", name, learned_count,
+                       LEARNED_DEPTH));
     if (case_lines != strobe_count || case_cycles < 8 || case_cycles > ADC_DEPTH || case_cycles % 4 != 0)
       report($sformatf("vector file %s: %0d lines, %0d strobes, %0d cycles", name, case_lines, strobe_count,
                        case_cycles));
@@ -1323,35 +1399,83 @@ module dpp_top_tb;
              words_received, cycle);
   endtask
 
-  // LEARNED WINDOW
+  // LEARNED VALUES
 
+  // A learned word holds its strip's state after some sample taken during the writer's pass. The pass
+  // reads lrn_data from the edge after the frame strobe's capture edge f up to the end of the pass, and
+  // B reaches lrn_data six cycles after its sample's capture (p seven), so a word taken at edge t holds
+  // the state after a sample captured at t - 7 or earlier (t - 8 for p). The newest sample that the pass
+  // can see at f + 1 was captured after f - 10 (f - 11 for p).
   function automatic bit learned_allowed(int ordinal, int word, logic [31:0] value);
-    for (int index = 0; index < learned_count; index++)
-      if (learned_record[index][55:48] == 8'(ordinal) && learned_record[index][45:40] == 6'(word)
+    int lag;
+    int first;
+    int last;
+    int sample_cycle;
+    lag = word % 2 == 0 ? 7 : 8;
+    first = frame_cycle[ordinal] + 1 - lag - 3;
+    last = pass_end[ordinal] - lag;
+    for (int index = 0; index < learned_count; index++) begin
+      sample_cycle = 32'(signed'(learned_record[index][49:32]));
+      if (learned_record[index][55:50] == 6'(word) && sample_cycle >= first && sample_cycle <= last
           && learned_record[index][31:0] == value)
         return 1'b1;
+    end
     return 1'b0;
   endfunction
 
-  task automatic check_learned(int ordinal);
+  // The pass must be seen running in the first STATUS read after the strobe.
+  task automatic learned_pass_start(int ordinal);
+    logic [31:0] data;
+    wait_run_cycle(frame_cycle[ordinal] + 1);
+    read_value(ADDR_STATUS, data);
+    if (!data[STATUS_LEARNED_BUSY])
+      report($sformatf("STATUS.LEARNED_BUSY is not set right after frame strobe %0d", ordinal));
+  endtask
+
+  // The pass has ended by the edge at which a STATUS read with LEARNED_BUSY clear transfers its data.
+  task automatic learned_pass_finish(int ordinal);
+    logic [31:0] data;
+    do begin
+      read_value(ADDR_STATUS, data);
+      pass_end[ordinal] = int'(rd_r_edge - play_start);
+    end while (data[STATUS_LEARNED_BUSY] && pass_end[ordinal] < frame_cycle[ordinal] + LEARNED_PASS_LIMIT);
+    if (data[STATUS_LEARNED_BUSY])
+      report($sformatf("STATUS.LEARNED_BUSY still set %0d cycles after frame strobe %0d", LEARNED_PASS_LIMIT,
+                       ordinal));
+  endtask
+
+  task automatic check_learned(int ordinal, bit pass_watched);
     logic [31:0] data;
     logic [1:0] response;
     int next_frame;
+    string kind;
+    if (!pass_watched) begin
+      learned_pass_start(ordinal);
+      learned_pass_finish(ordinal);
+    end
+    if (ordinal >= span_count || span_first[ordinal] > frame_cycle[ordinal] - 10
+        || span_last[ordinal] < pass_end[ordinal] - 7)
+      report($sformatf("bench: vectors hold no learned span for run cycles %0d to %0d", frame_cycle[ordinal] - 10,
+                       pass_end[ordinal] - 7));
     next_frame = ADC_DEPTH;
     for (int index = 0; index < frame_count; index++)
       if (frame_cycle[index] > frame_cycle[ordinal] && frame_cycle[index] < next_frame)
         next_frame = frame_cycle[index];
-    wait_run_cycle(frame_cycle[ordinal] + 164);
     for (int word = 0; word < 64; word++) begin
       axi_read(ADDR_LEARNED + 12'(4 * word), data, response);
+      learned_read[ordinal][word] = data;
+      kind = word % 2 == 0 ? "baseline" : "pole";
       if (response !== OKAY)
         report($sformatf("learned word %0d: response %02b", word, response));
       else if (!learned_allowed(ordinal, word, data))
-        report($sformatf("learned word %0d (strip %0d %s) after frame strobe %0d: %08h is not a value that the model's strip held in run cycles f-32 to f+160",
-                         word, word / 2, word[0] ? "pole" : "baseline", ordinal, data));
+        report($sformatf("learned word %0d (strip %0d %s) after frame strobe %0d at run cycle %0d: %08h is not the model's state after a sample captured in run cycles %0d to %0d (the pass ended by %0d)",
+                         word, word / 2, kind, ordinal, frame_cycle[ordinal], data,
+                         frame_cycle[ordinal] - 9 - word % 2, pass_end[ordinal] - 7 - word % 2, pass_end[ordinal]));
     end
     if (cycle + 1 - play_start >= next_frame)
       report("bench: learned read-back ran into the next frame strobe");
+    $display("learned words after frame strobe %0d at run cycle %0d checked, pass ended by run cycle %0d",
+             ordinal, frame_cycle[ordinal], pass_end[ordinal]);
   endtask
 
   // INITIAL RESET
@@ -1592,7 +1716,7 @@ module dpp_top_tb;
     load_case("pole", "pole");
     setup_case(1'b1);
     start_case(case_cycles + 64, case_cycles);
-    check_learned(1);
+    check_learned(1, 1'b0);
     finish_case();
   endtask
 
@@ -1759,24 +1883,24 @@ module dpp_top_tb;
     load_case("workload", "workload");
     setup_case(1'b1);
     start_case(case_cycles + 64, case_cycles);
-    check_learned(0);
+    check_learned(0, 1'b0);
     wait_accept();
     inject_line_after(31);
     wait_accept();
     inject_line_after(1);
-    wait_run_cycle(frame_cycle[1] + 1);
-    read_value(ADDR_STATUS, data);
-    if (!data[STATUS_LEARNED_BUSY])
-      report("STATUS.LEARNED_BUSY is not set right after a frame strobe");
+
+    // a read of a word that the pass rewrites returns the old or the new word
+    learned_pass_start(1);
     read_start(ADDR_LEARNED + 12'hFC, 0);
     read_wait("learned word during a write");
-    if (rd_resp !== OKAY || !(learned_allowed(0, 63, rd_value) || learned_allowed(1, 63, rd_value)))
-      report($sformatf("learned word 63 read while the writer runs: %08h, response %02b", rd_value, rd_resp));
-    check_learned(1);
-    read_value(ADDR_STATUS, data);
-    if (data[STATUS_LEARNED_BUSY])
-      report("STATUS.LEARNED_BUSY still set 160 cycles after a frame strobe");
-    check_learned(2);
+    learned_value = rd_value;
+    response = rd_resp;
+    learned_pass_finish(1);
+    check_learned(1, 1'b1);
+    if (response !== OKAY || (learned_value !== learned_read[0][63] && learned_value !== learned_read[1][63]))
+      report($sformatf("learned word 63 read while the writer runs: %08h, response %02b; old %08h, new %08h",
+                       learned_value, response, learned_read[0][63], learned_read[1][63]));
+    check_learned(2, 1'b0);
     if (!expect_too_soon)
       report("bench did not inject its too-soon strobes");
     finish_case();

@@ -30,7 +30,8 @@ TAG_LINE_STROBE = 0x20    # [55:32] run cycle (signed), [0] accepted, [1] droppe
 TAG_FRAME_STROBE = 0x21   # [55:32] run cycle (signed), [0] misaligned, [1] aligning
 TAG_HEADER = 0x30         # [47:32] line index, [31:0] header word
 TAG_PILEUP_EVENT = 0x31   # [31:0] run cycle of a pile-up event
-TAG_LEARNED = 0x40        # [55:48] frame strobe ordinal, [45:40] learned word, [31:0] allowed value
+TAG_LEARNED = 0x40        # [55:50] learned word, [49:32] run cycle of the sample (signed), [31:0] state after it
+TAG_LEARNED_SPAN = 0x41   # [55:48] frame strobe ordinal, [47:24] first and [23:0] last run cycle (signed)
 TAG_READY_LOW = 0x50      # [55:32] first run cycle (signed), [23:0] length of a rd_ready low window
 TAG_END = 0xFF            # [31:0] number of records before this one
 
@@ -40,11 +41,9 @@ LINE_WORDS = 65
 STRIPS = 32
 LANES = 8
 
-# Learned window: the writer must read all 32 strips within 128 cycles of the frame strobe
-# (64 SRAM writes with priority over AXI), and a strip's state lags its ADC word by at most
-# 32 cycles of pipeline, so the value read must be one that the strip held between run
-# cycles f - 32 and f + 160.
-LEARNED_BEFORE = 32
+# Learned span: the model's state of every strip after each sample captured from run cycle
+# f - 16 to f + 160 around a frame strobe at f. The bench narrows it to the writer's pass.
+LEARNED_BEFORE = 16
 LEARNED_AFTER = 160
 
 # Line completion bound used to plan drops: a line is complete in the line buffer at most
@@ -58,6 +57,10 @@ def record(tag, payload):
 
 def signed24(value):
     return value & 0xFFFFFF
+
+
+def signed18(value):
+    return value & 0x3FFFF
 
 
 def to_hex(value, digits):
@@ -422,32 +425,24 @@ def write_case(name, adc, settings, trims, trim_upper, lines, frames, ready_low,
         records.append(record(TAG_READY_LOW, (signed24(start) << 32) | length))
     n_learned = 0
     if learned:
-        ordinal = 0
-        for j in frames:
-            if j < 0:
-                continue
-            for strip in range(STRIPS):
-                slot = strip % 4
-                trace = result.trace[strip]
-                first = max(0, -(-(j - LEARNED_BEFORE - slot) // 4))
-                last = (j + LEARNED_AFTER - slot) // 4
-                baselines = set()
-                poles = set()
-                if first == 0:
-                    baselines.add(0)
-                    poles.add(0)
-                else:
-                    baselines.add(trace["B"][first - 1])
-                    poles.add(trace["p"][first - 1])
-                for sample in range(first, min(last, len(trace["B"]) - 1) + 1):
-                    baselines.add(trace["B"][sample])
-                    poles.add(trace["p"][sample])
-                for value in sorted(baselines):
-                    records.append(record(TAG_LEARNED, (ordinal << 48) | ((2 * strip) << 40) | (value & 0xFFFFFFFF)))
-                for value in sorted(poles):
-                    records.append(record(TAG_LEARNED, (ordinal << 48) | ((2 * strip + 1) << 40) | value))
-                n_learned += len(baselines) + len(poles)
-            ordinal += 1
+        # Sample -1 stands for the reset state, at run cycle slot - 4.
+        spans = [(j - LEARNED_BEFORE, j + LEARNED_AFTER) for j in frames if j >= 0]
+        for ordinal, (first, last) in enumerate(spans):
+            if last > len(adc) - 4:
+                raise SystemExit(f"{name}: the learned span of frame strobe {ordinal} runs past the stream")
+            records.append(record(TAG_LEARNED_SPAN, (ordinal << 48) | (signed24(first) << 24) | signed24(last)))
+        for strip in range(STRIPS):
+            slot = strip % 4
+            trace = result.trace[strip]
+            for sample in range(-1, len(trace["B"])):
+                j = 4 * sample + slot
+                if not any(first <= j <= last for first, last in spans):
+                    continue
+                baseline = trace["B"][sample] if sample >= 0 else 0
+                pole = trace["p"][sample] if sample >= 0 else 0
+                for word, value in ((2 * strip, baseline), (2 * strip + 1, pole)):
+                    records.append(record(TAG_LEARNED, (word << 50) | (signed18(j) << 32) | (value & 0xFFFFFFFF)))
+                    n_learned += 1
     records.append(record(TAG_END, len(records)))
 
     text = [HEADER]

@@ -131,7 +131,8 @@ wells-negative:
 # Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
 # step runs even after a failure, and the summary lists them all.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
-  scan-shift scan-negative four-state tile-check top-check wells-check wells-negative signoff-top-drc
+  scan-shift scan-negative four-state tile-check top-check wells-check wells-negative views views-check \
+  views-negative signoff-top-drc
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-top-drc
 signoff-build:
@@ -139,7 +140,7 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final
 
 signoff-tile:
-	signoff run signoff/dpp_tile.toml -j $(THREADS) --out build/signoff/dpp_tile
+	signoff run signoff/dpp_tile.toml -j $(THREADS) --record --out build/signoff/dpp_tile
 
 # The top's run is split in two, which together hold every check: the kit's DRC deck reads the
 # whole block with the tiles' layouts, and took over 95 minutes for one of its parts, so it runs

@@ -1,10 +1,14 @@
 include = "signoff/dpp_tile.limits.toml"
 design = "designs/dpp_tile.json"
 
+# The tile's build folder; the flow's views stage extracts a working build with -D tile_build=FOLDER.
+[vars]
+tile_build = "build/dpp_tile"
+
 [files]
-synth = "build/dpp_tile/1_synth.v"
-odb = "build/dpp_tile/6_final.odb"
-gds = "build/dpp_tile/6_final.gds"
+synth = "$tile_build/1_synth.v"
+odb = "$tile_build/6_final.odb"
+gds = "$tile_build/6_final.gds"
 
 # MODES
 [[mode]]

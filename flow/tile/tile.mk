@@ -77,7 +77,8 @@ INPUTS_droute = $(TILE_BUILD)/5_1_grt.odb flow/tile/droute.tcl flow/tile/load.tc
 SETTINGS_droute = $(SETTINGS)
 INPUTS_final = $(TILE_BUILD)/5_2_route.odb flow/tile/final.tcl flow/stream.sh flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
 SETTINGS_final = $(SETTINGS)
-INPUTS_views = $(TILE_BUILD)/6_final.odb flow/tile/write_views.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC)
+INPUTS_views = $(TILE_BUILD)/6_final.odb flow/tile/write_views.tcl flow/tile/load.tcl flow/tile/config.mk flow/tile/tile.mk $(TILE_SDC) \
+  signoff/dpp_tile.toml signoff/dpp_tile.limits.toml
 SETTINGS_views = $(SETTINGS)
 
 $(STAMPS)/floorplan.sum: | $(TILE_BUILD)/1_synth.odb
@@ -121,11 +122,18 @@ $(TILE_BUILD)/6_final.odb: $(STAMPS)/final.sum
 	  || { tail -20 $(TILE_BUILD)/logs/stream.log; exit 1; }
 
 # One corner a session, because with several corners loaded every view gets the slow corner's
-# clock-to-output.
+# clock-to-output. The views read the sign-off command's own extraction of each corner, which the
+# top's sign-off then times against; the flow's single extraction is nominal.
 TILE_VIEWS = $(TILE_BUILD)/views/dpp_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/views/dpp_tile_$(corner).lib)
 
 $(TILE_BUILD)/views/dpp_tile.lef: $(STAMPS)/views.sum
-	@mkdir -p $(TILE_BUILD)/views
+	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
+	@echo "stage extraction started $$(date +%T)"
+	@start=$$(date +%s); \
+	signoff run signoff/dpp_tile.toml -D tile_build=$(TILE_BUILD) -j $(THREADS) --only parasitics \
+	  --out $(TILE_BUILD)/signoff_rc > $(TILE_BUILD)/logs/extraction.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/extraction.log; exit 1; }; \
+	echo "stage extraction took $$(( $$(date +%s) - start )) s" | tee $(TILE_BUILD)/reports/extraction_time.txt
 	$(call run_stage,write_views,write_views_slow,VIEW_CORNER=slow)
 	$(call run_stage,write_views,write_views_typ,VIEW_CORNER=typ)
 	$(call run_stage,write_views,write_views_fast,VIEW_CORNER=fast)

@@ -7,7 +7,7 @@ set corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40
 set ::tile_views_without_clock_driver 1
 set ::clock_tree_built 1
 tile_load 6_final.odb $corner flow/constraints/dpp_tile_flow.sdc
-read_spef $::env(TILE_BUILD)/6_final.spef
+read_spef $::env(TILE_BUILD)/signoff_rc/parasitics/$corner.spef
 
 set views $::env(TILE_BUILD)/views
 write_timing_model -library_name dpp_tile_$::env(VIEW_CORNER) -cell_name dpp_tile \

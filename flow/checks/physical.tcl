@@ -51,7 +51,7 @@ set top_utilization_target [setting PHYSICAL_TOP_UTILIZATION 53.0]
 set top_utilization_tolerance [setting PHYSICAL_TOP_TOLERANCE 1.0]
 set hold_limit [setting PHYSICAL_HOLD_LIMIT 8.0]
 set hold_pattern [setting PHYSICAL_HOLD_PATTERN {^hold[0-9]+$}]
-set macro_halo_um [setting PHYSICAL_MACRO_HALO 2.0]
+set macro_halo_um [setting PHYSICAL_MACRO_HALO 3.0]
 set fill_pattern sg13g2_fill_*
 
 set tile_block ""

@@ -293,6 +293,25 @@ if {$corner eq "slow"} {
       continue
     }
     set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      # A clock gate comes in one size, so a buffer after it takes its loads.
+      set loads {}
+      set load_iterm ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          set load_iterm $iterm
+        }
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_gate_buffer_$sized -net_name eco_gate_buffer_${sized}_net
+      [$load_iterm getNet] setSigType CLOCK
+      incr sized
+      note [format "clock net %s: %.3f ns at its loads, a buffer added after %s (%s)" [$net getName] $worst \
+        [$driver getName] $master]
+      continue
+    }
     set bigger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
       sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} $master]
     if {$bigger ne ""} {

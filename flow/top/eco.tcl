@@ -342,7 +342,39 @@ if {$corner eq "slow"} {
 }
 
 # HOLD
+# At fast, the nets of slow paths near their limit are kept from the repair, so that a delay cell
+# is put where it delays only the paths that need it. An endpoint that is then still short gets
+# its delay cell at its own pin.
+set kept {}
+if {$corner eq "fast"} {
+  set channel [open $::env(ECO_CRITICAL_NETS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+      lappend kept [get_nets $name]
+    }
+  }
+  close $channel
+  if {[llength $kept]} {
+    set_dont_touch $kept
+  }
+}
 repair_timing -hold -hold_margin 0.08 -verbose
+if {[llength $kept]} {
+  unset_dont_touch $kept
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set added 0
+    while {$slack < 0.05 && $added < 4} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $endpoint] -buffer_name hold
+      incr added
+      incr mended
+      set slack [get_property [get_pins $endpoint] slack_min]
+    }
+  }
+  note "hold: [llength $kept] nets of near slow paths kept from the repair, $mended delay cells put at endpoints"
+}
 note [slack_line "$corner after hold repair"]
 
 # With ECO_DRY set, the round stops here and writes nothing, for a look at the repairs alone.

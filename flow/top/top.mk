@@ -62,7 +62,7 @@ TOP_INPUTS_place = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/report.tcl
 TOP_INPUTS_cts = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_grt = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_INPUTS_droute = $(TOP_BUILD)/5_1_grt.odb flow/top/droute.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES)
-TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/top/eco.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
+TOP_INPUTS_final = $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl flow/top/eco.tcl flow/top/eco_critical.tcl flow/stream.sh $(TOP_SCRIPTS) $(TOP_SDC) \
   $(TOP_TILE_FILES) $(TOP_TILE_GDS) signoff/dpp_top.toml signoff/dpp_top.limits.toml
 
 $(TOP_STAMPS)/floorplan.sum: | $(TOP_BUILD)/1_synth.v
@@ -119,8 +119,10 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/droute.sum
 define top_eco_round
 	signoff run signoff/dpp_top.toml -D top_build=$(TOP_BUILD) -j $(TOP_THREADS) --only parasitics \
 	  --out $(TOP_BUILD)/eco_rc_$(1) > $(TOP_BUILD)/logs/eco_rc_$(1).log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_rc_$(1).log; exit 1; }
+	$(if $(filter fast,$(1)),$(call top_stage,eco_critical,eco_critical,ECO_INPUT=6_final.odb \
+	  ECO_SPEF=$(TOP_BUILD)/eco_rc_fast/parasitics/slow_1p08V_125C.spef ECO_CRITICAL_NETS=$(TOP_BUILD)/eco_critical_nets.txt))
 	$(call top_stage,eco,eco_$(1),ECO_CORNER=$(1) ECO_INPUT=6_final.odb ECO_OUTPUT=5_3_eco_$(1).odb \
-	  ECO_SPEF=$(TOP_BUILD)/eco_rc_$(1)/parasitics/$(2))
+	  ECO_SPEF=$(TOP_BUILD)/eco_rc_$(1)/parasitics/$(2) ECO_CRITICAL_NETS=$(TOP_BUILD)/eco_critical_nets.txt)
 	$(call top_stage,final,final_eco_$(1),FINAL_INPUT=5_3_eco_$(1).odb)
 endef
 

@@ -97,9 +97,9 @@ reports show the item covered, and says where no run covers it.
      - A north strip of about 320 um, the pair in a second row at the east end with pins facing south, and 40 um
        channels.
      - top floorplan and global route, utilization script on the top
-     - Built with a 468.72 um north strip and 80 um channels. Global route has no overflow (run r04), and the top
-       routes with 0 violations (runs r08, r13). The utilization script fails on the top band, 55.75% against 53%
-       (run r13), which stands in signoff/pending.
+     - Built with 80 um pin channels and a band sized from the top's measured growth (483.84 um north strip). Global
+       route has no overflow (runs r04, r16), and the top routes with 0 violations (runs r08, r13, r16). The band is
+       52.67% utilized against the 52 to 53% window, and the physical check passes it (run r16).
    * - R11
      - The SRAM's clock-to-output of 5.48 ns at slow with derate leaves about 1.1 ns, while the read data travels up to
        2.4 mm through a 4:1 select.
@@ -120,10 +120,10 @@ reports show the item covered, and says where no run covers it.
    * - R13
      - Sized on its synthesized area, the tile would be placed at 67 to 70% once the tree and repairs add 15 to 20%.
      - medium
-     - Tile core area is the synthesized area after scan x 1.2 / 0.58.
+     - Tile core area is the synthesized area after scan x the growth measured on the last routed tile / 0.575.
      - utilization script on the routed tile
-     - Rule applied at the floorplan (run r03). The routed tile fills 54.73% of its core, under the 58% target
-       (run r07), and the physical check passes it (run r13).
+     - With the assumed growth of 1.2 the routed tile filled 54.73% (run r07). Sized with the measured 1.132, it fills
+       57.38% of its core, in the 57 to 58% window, and the physical check passes it (run r16).
    * - S1
      - A photon shared by strips 7 and 8 that peaks between their samples gives candidates in different rotations, so
        both strips count it, for 3/4 of arrival times at a slot 3 to slot 0 seam.

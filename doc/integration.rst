@@ -7,15 +7,14 @@ in a row along its south edge and the kit's six SRAMs in its north strip, and th
 interface specification. These notes give what the chip must do to place, power, clock and test the block so that
 its sign-off figures hold.
 
-The block is being floorplanned again, so every figure of the layout stands in section Figures of the current layout,
-with the run that made it, and is refreshed from the next run. Everything else here comes from the constraints and
-the flow's scripts.
+Every figure of the layout stands in section Figures of the layout, with the run that made it. Everything else here
+comes from the constraints and the flow's scripts.
 
 
 Placement
 =========
 
-The outline is a rectangle (see section Figures of the current layout). The block is placed R0, with its south edge
+The outline is a rectangle (see section Figures of the layout). The block is placed R0, with its south edge
 facing the ADC bank. The strips ascend from west to east along that edge in the ADC bank's pin order, so a mirrored
 or rotated placement would reverse or move them, and the views are made for R0 only.
 
@@ -137,7 +136,7 @@ Clocks
 The block takes one clock, ``clk`` at 7.142 ns. ``axi_clk`` is made inside the block, by a clock gate that passes
 every second ``clk`` edge. The published insertion of a clock is the mean clock arrival, from the ``clk`` pin, at the
 block's port registers of that clock, and it is the reference edge of every budget above. It comes from the sign-off
-timing of the current layout, one figure per corner (section Figures of the current layout).
+timing of the current layout, one figure per corner (section Figures of the layout).
 
 - The ``clk`` figure is the reference of the ADC input, the readout bus, the strobes, ``axi_phase`` and the scan
   ports. The chip must clock the ADC bank's output registers, the serializer's capture registers and the strobe
@@ -212,7 +211,7 @@ inside the block.
 
 The static IR drop inside the block is measured from its own pins, and the specification shares its 2% per rail as
 1% in the tile and 1% in the top. The tile's drop counts from its TopMetal1 pins and the top's from the block's
-TopMetal2 strap ends, so the two add for a cell in a tile (section Figures of the current layout). The chip's own
+TopMetal2 strap ends, so the two add for a cell in a tile (section Figures of the layout). The chip's own
 grid drop up to the strap ends adds to both.
 
 
@@ -243,22 +242,22 @@ Activ and GatPoly, for Metal1 to Metal5 and for TopMetal1 and TopMetal2), and ru
 chip.
 
 Fill adds capacitance that the block's SPEF does not hold. The block's margins are small (section Figures of the
-current layout), so the chip must extract the block again with its fill and repeat the block's timing before it
+layout), so the chip must extract the block again with its fill and repeat the block's timing before it
 relies on the delivered SPEF and Liberty.
 
 
 Antennas
 ========
 
-The tile's LEF abstract carries no antenna gate or diffusion areas, and the sign-off command's antenna check of the
-top could not check the tiles' inputs for that reason. The chip's wire to a block input adds its area to the gates
-behind the pin, and unless the block's LEF carries those areas the chip's router cannot see them. The chip must
-therefore either place a diode on each input wire next to the pin or check every port net with the kit's antenna deck
-on the merged GDS, which sees the gates inside.
+The delivered LEFs of the tile and the block carry ANTENNAGATEAREA on every connected input and ANTENNADIFFAREA on
+every output, on the pin's own layer, taken from the cells that each port's net reaches inside (flow/views). They
+carry no metal area of the wires inside, so the chip's router sees the gates behind a pin but not the block's own
+wire. The chip must either place a diode on each input wire next to the pin or check every port net with the kit's
+antenna deck on the merged GDS, which sees the whole net.
 
 The kit's stricter antenna deck, in which diodes no longer excuse a net, finds one gate of the block at 202.0 against
-200, at an input pin of the learned SRAM (position in section Figures of the current layout, in the block's own
-coordinates). The SRAM's LEF carries no antenna area. The kit's notes let a ratio up to 220 stand at such a pin. The
+200, at an input pin of the learned SRAM (position in section Figures of the layout, in the block's own
+coordinates). The kit's notes let a ratio up to 220 stand at such a pin. The
 net lies wholly inside the block, so the chip's routing cannot change it, and a strict-deck run on the chip will list
 it.
 
@@ -290,8 +289,22 @@ block's, because the block's netlist and layout hold the tile as a cell.
    * - pin order file
      - every port with its edge, layer and position
 
-A views check compares the block's Liberty setup and hold at a few ports with flat timing of the block. No run has
-recorded the views yet. The tile's LEF and Liberty of run r07 are the ones that the top's flow and sign-off use.
+The tile's Liberty is written from the tile's netlist on the sign-off command's extraction of each corner, one
+corner a session, and is the view that the top's flow and sign-off read. The block's Liberty is written the same way
+from the flat hierarchy, both netlists with each tile copy's extraction, so its arcs follow the tiles' real wiring.
+Each view folder holds a sources.txt that names the database and extraction behind every file.
+
+``make views-check`` holds each level's LEF, Liberty at the three corners, netlist and pin order file to the same
+pins and directions, and compares each Liberty's setup, hold and output arcs at a set of ports (ADC, readout,
+strobes, AXI, ``axi_phase``) with flat timing of that level at that corner. The tolerance is 50 ps, the
+specification's hold uncertainty, which is the smaller of the two margins that the chip's own timing adds to every
+path. ``make views-negative`` spoils a LEF pin, a hold arc and an antenna area in copies and must see the check fail
+on each.
+
+The Liberty arcs are single values at an ``sg13g2_buf_4`` input driver, and output arcs are tables on load alone. The
+AXI ports are timed against ``clk`` in the block's Liberty, because the generated ``axi_clk`` gives them no arcs, so
+the chip must treat the AXI paths as two-cycle paths qualified by ``axi_phase``. The SDC files name internal register
+clock pins as reference pins, so they serve with the netlist and SPEF, not with the Liberty model.
 
 
 Estimates and what was not checked
@@ -301,27 +314,28 @@ These figures rest on an abstract or a partial model and are estimates:
 
 - Timing through the block's or the tile's Liberty is a model of the layout, not the layout. The top's sign-off
   timing reads the tiles as their Liberty, and flat timing of the whole block on the extraction of both levels
-  checks the paths between the levels (run r13).
-- The kit has no SRAM model at 1.32 V, -40 C, so the fast corner reads the SRAMs' 1.32 V, -55 C model (run r13's
-  sign-off timing).
+  checks the paths between the levels.
+- The kit has no SRAM model at 1.32 V, -40 C, so the fast corner reads the SRAMs' 1.32 V, -55 C model. No port arc
+  of the block's fast Liberty passes through an SRAM, which the views stage checks at every run, so the delivered
+  Liberty does not rest on that model.
 - Power and static IR drop are typical-corner figures from one workload, with the SRAMs' power from their typical
   Liberty and each tile at the power of its own run.
-- The sign-off command's DRC reads the kit's SRAMs as black boxes, and its antenna check sees no antenna area at their
-  pins. Its DRC of the top is open on ``NW.b1`` inside the two 256x32 SRAMs alone, a fault of the black box. On the
-  flow's GDS, where the SRAMs keep their layout, the kit's well rules find nothing (run r13).
+- The sign-off command's DRC reads the kit's SRAMs as black boxes. The kit's well rules on the flow's own GDS, where
+  the SRAMs keep their layout, stand in for the wells inside them (``make wells-check``).
 
 Not checked on the block: metal density, timing with fill, and the strict antenna deck by ``make signoff`` (it runs
 by hand).
 
 
-Figures of the current layout
-=============================
+Figures of the layout
+=====================
 
-Every figure below is from run r13, the block's current layout, unless its row names another run. The timing figures
-come from the whole sign-off run of run r13 (build/signoff/dpp_top_full), the layout from its floorplan report and
-DEF, the scan figures from the scan shift simulation and the antenna figure from its record.
+Every figure below is from run r18, ``make signoff`` from a clean checkout of commit 69c5f66, unless its row names
+another run. The timing figures come from that run's sign-off of the top, the positions from its pin order file, the
+scan figures from its scan shift simulation. The top did not sign off in that run (setup -0.250 ns on two endpoints
+and one slew pin, see the README), so these figures will change with the layout that signs off.
 
-.. list-table:: Published insertion, mean clock arrival from the ``clk`` pin at the port registers (run r13)
+.. list-table:: Published insertion, mean clock arrival from the ``clk`` pin at the port registers (run r18)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -329,16 +343,16 @@ DEF, the scan figures from the scan shift simulation and the antenna figure from
      - ``clk`` (ns)
      - ``axi_clk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 3.592
-     - 3.616
+     - 3.859
+     - 3.774
    * - typical (1.20 V, 25 C)
-     - 2.254
-     - 2.274
+     - 2.436
+     - 2.390
    * - fast (1.32 V, -40 C)
-     - 1.514
-     - 1.522
+     - 1.651
+     - 1.614
 
-.. list-table:: Layout, power, timing and test (run r13)
+.. list-table:: Layout, power, timing and test (run r18)
    :header-rows: 1
    :widths: 30 52 18
 
@@ -346,37 +360,38 @@ DEF, the scan figures from the scan shift simulation and the antenna figure from
      - value
      - run
    * - outline
-     - 4064.16 x 1481.76 um
-     - r13
+     - 3968.16 x 1474.20 um
+     - r18
    * - south pins (y = 0)
-     - ``adc_data`` at x 72.48 to 3691.68 um, ``rd_*`` at x 1748.16 to 1971.36 um
-     - r13
+     - ``adc_data`` at x 71.04 to 3604.32 um, ``rd_*`` at x 1706.40 to 1924.80 um
+     - r18
    * - east pins (on the east edge)
-     - y 1019.76 to 1475.04 um
-     - r13
+     - y 997.08 to 1467.48 um
+     - r18
    * - supply pins on TopMetal2
-     - 146 VDD and 148 VSS strap ends, VSS at y = 20k to 20k + 2.8 um, VDD at y = 20k + 4.8 to 20k + 7.6 um but for
-       none at y = 1004.8 um
-     - r13
+     - 73 VDD and 74 VSS strap ends on each of the west and east edges, VSS at y 1.4 to 1461.4 um and VDD at y 6.2 to
+       1466.2 um (centres)
+     - r18
    * - static IR drop, tile, from its pins
-     - 0.116% (1.39 mV, VSS)
-     - r07
+     - 0.12%
+     - r18
    * - static IR drop, top, from the strap ends
-     - 0.576% (6.92 mV, VDD)
-     - r13
+     - 0.608% (7.29 mV, VDD)
+     - r18
    * - power at typical, workload (estimate)
-     - 177 mW
-     - r13
+     - 178.3 mW
+     - r18
    * - sign-off slack of the top
-     - setup +0.100 ns at slow, hold +0.073 ns at fast
-     - r13
+     - setup -0.250 ns at slow (not met), hold +0.020 ns at fast
+     - r18
    * - flat slack of the block
-     - setup +0.019 ns at slow, hold +0.014 ns at fast (on ``adc_data[49]``)
-     - r13
+     - setup -0.250 ns at slow (not met), hold +0.026 ns at fast
+     - r18
    * - scan chains
      - 2541 flops in chains 0, 2, 4 and 6, 2540 in chains 1, 3, 5 and 7, 1250 in chains 8 and 9, no lockup latch and
        no inversion
-     - r13
+     - r18
    * - strict antenna deck
-     - one gate at 202.0 (Metal1 to Metal5) at x 3230.6, y 1097.3 um, an input pin of the learned SRAM
+     - one gate at 202.0 (Metal1 to Metal5) at x 3230.6, y 1097.3 um, an input pin of the learned SRAM, on the
+       earlier outline; not run on run r18's layout
      - r12, r13

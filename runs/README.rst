@@ -161,6 +161,46 @@ diagnosis and what followed.
      - 0 (router); deck OPEN on the tool row
      - 17,881 placed
      - top band 55.75%; identical to r13
+   * - r16
+     - both
+     - new outline and 3 um memory halo, to GDS and sign-off checks
+     - -0.102 (top, sign-off)
+     - n/r
+     - +0.041 (fast)
+     - 0
+     - 0 (router); deck passes
+     - tile 524,394 um2, top 334,383 um2
+     - tile 975.84 x 979.02 um at 57.38%; block 3968.16 x 1474.20 um, band 52.67%
+   * - r17
+     - top
+     - bench: learned-word window, faster build
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - bench 27 s; mutants 30 of 30 and 20 of 20
+   * - r18
+     - both
+     - make signoff from a clean checkout (69c5f66); 15 of 17 steps pass
+     - -0.250 (top, sign-off)
+     - -0.461
+     - +0.020 (fast)
+     - 0
+     - 0 (router); deck passes
+     - tile 524,394 um2, top 334,461 um2
+     - tile PASS; top fails slack and one slew pin
+   * - r19
+     - top
+     - ECO with a slew repair, on r18's route (dropped)
+     - -0.743
+     - -18.69
+     - n/r
+     - 0
+     - deck passes
+     - top 335,444 um2
+     - band 52.84%; worse on both misses
    * - r05
      - both
      - RTL benches and mutants
@@ -175,5 +215,6 @@ diagnosis and what followed.
 Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
 r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
-r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst and r15_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst and
+r19_eco_trial.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -1,28 +1,28 @@
 name,figure,value
-dpp_tile,cell_area_um2,524897
-dpp_tile,core_area_um2,959126
-dpp_tile,die_area_um2,1.00154e+06
+dpp_tile,cell_area_um2,524394
+dpp_tile,core_area_um2,913955
+dpp_tile,die_area_um2,955367
 dpp_tile,excepted_endpoints,105
 dpp_tile,exceptions,5
-dpp_tile,hold_slack_ns,0.063795
+dpp_tile,hold_slack_ns,0.063722
 dpp_tile,max_delays_ns,1.5
 dpp_tile,period_ns,7.142
-dpp_tile,power_mw,41.4855
-dpp_tile,setup_slack_ns,0.429866
+dpp_tile,power_mw,41.4671
+dpp_tile,setup_slack_ns,0.509085
 dpp_tile,synth_cells,21125
 dpp_tile,timed_endpoints,43839
-dpp_tile,wire_length_um,1.21456e+06
+dpp_tile,wire_length_um,1.21624e+06
 dpp_top,bench_words_per_ready_cycle,1
-dpp_top,cell_area_um2,333372
-dpp_top,core_area_um2,5.99138e+06
-dpp_top,die_area_um2,6.02211e+06
+dpp_top,cell_area_um2,334461
+dpp_top,core_area_um2,5.81986e+06
+dpp_top,die_area_um2,5.84986e+06
 dpp_top,excepted_endpoints,1576
 dpp_top,exceptions,8
-dpp_top,hold_slack_ns,0.072636
+dpp_top,hold_slack_ns,0.019876
 dpp_top,max_delays_ns,7.142
 dpp_top,period_ns,7.142
-dpp_top,power_mw,177.234
-dpp_top,setup_slack_ns,0.099931
+dpp_top,power_mw,178.294
+dpp_top,setup_slack_ns,-0.250024
 dpp_top,synth_cells,7768
 dpp_top,timed_endpoints,19692
-dpp_top,wire_length_um,2.43763e+06
+dpp_top,wire_length_um,2.40163e+06

@@ -201,6 +201,26 @@ diagnosis and what followed.
      - deck passes
      - top 335,444 um2
      - band 52.84%; worse on both misses
+   * - r20
+     - top
+     - ECO with the fast round's kept nets, on r18's route
+     - +0.125
+     - 0
+     - +0.037 (fast)
+     - 0
+     - n/r
+     - n/r
+     - one slew pin still over (A_REN 0.621 ns)
+   * - r21
+     - top
+     - r20 and memory input drivers sized up, on r18's route
+     - +0.121
+     - 0
+     - +0.037 (fast)
+     - 0
+     - n/r
+     - n/r
+     - no slew, capacitance or fanout miss; timing checks only
    * - r05
      - both
      - RTL benches and mutants
@@ -215,6 +235,6 @@ diagnosis and what followed.
 Cells are counted without buffers and ties, except where a row says placed. From r07 on, timing is the sign-off
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
 r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
-r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst and
-r19_eco_trial.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
+r19_eco_trial.rst, r20_eco_critical.rst and r21_eco_memory_edges.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

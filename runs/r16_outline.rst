@@ -85,3 +85,8 @@ round keeps those nets from the hold repair and gives an endpoint that is still 
 
 The same first pass also stopped the slow round twice, on the AXI clock gate's net (0.171 ns at its loads), which
 the sizing table did not know: a gate now gets a ``sg13g2_buf_8`` after it.
+
+A second pass of the ECO rounds with the first form of that list, the worst path of each endpoint alone, gave the
+same sign-off setup, -0.10236 ns on the same path: the counter path (0.49 ns at slow before the round) is not
+line_count[15]'s worst path (0.17 ns, from another bit), so its start net was not on the list. Commit b347205 lists
+every net whose driver has under 0.7 ns of slow setup (818 nets on that database, the start net among them).

@@ -339,6 +339,41 @@ if {$corner eq "slow"} {
   report_checks -path_delay max -group_path_count 10 -format end > $reports/${tag}_setup.txt
   report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 > $reports/${tag}_setup_paths.txt
   unset_case_analysis [get_ports {scan_en test_mode}]
+
+  # MEMORY INPUT EDGES
+  # A net routed round a memory can reach its pins with an edge past the memory's limit, which the
+  # placement's estimates did not show (run r18: A_REN at 0.625 ns against 0.595 ns, behind an
+  # sg13g2_sdfrbpq_1). Such a net's driver is sized up one step in place, so no net is added.
+  set sized_drivers 0
+  foreach memory [concat [top_instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] [top_instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]] {
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew [get_property [get_pins [$memory getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew < 0.5} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set master [[$driver getInst] getMaster]
+        set bigger [regsub {_1$} [$master getName] {_2}]
+        if {$bigger ne [$master getName] && [[ord::get_db] findMaster $bigger] ne "NULL"} {
+          replace_cell [[$driver getInst] getName] [get_lib_cells */$bigger]
+          incr sized_drivers
+          note [format "memory pin %s/%s: %.3f ns, %s sized to %s" [$memory getName] [[$iterm getMTerm] getName] \
+            $slew [[$driver getInst] getName] $bigger]
+        } else {
+          note [format "memory pin %s/%s: %.3f ns, driven by %s" [$memory getName] [[$iterm getMTerm] getName] \
+            $slew [$master getName]]
+        }
+      }
+    }
+  }
+  note "memory input drivers sized up: $sized_drivers"
 }
 
 # HOLD

@@ -116,7 +116,7 @@ scan-negative:
 	tests/scan/run.sh --negative
 
 # The kit's well rules on the top's own GDS, in which every memory keeps its taps; the sign-off
-# command's DRC reads the memories as black boxes (see signoff/pending).
+# command's DRC reads the memories as black boxes.
 .PHONY: wells-check wells-negative
 wells-check:
 	flow/checks/wells.sh build/dpp_top/6_final.gds dpp_top build/wells
@@ -132,9 +132,9 @@ wells-negative:
 # step runs even after a failure, and the summary lists them all.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
   scan-shift scan-negative four-state tile-check top-check wells-check wells-negative views views-check \
-  views-negative signoff-top-drc
+  views-negative
 
-.PHONY: signoff signoff-build signoff-tile signoff-top signoff-top-drc
+.PHONY: signoff signoff-build signoff-tile signoff-top
 signoff-build:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
@@ -142,15 +142,10 @@ signoff-build:
 signoff-tile:
 	signoff run signoff/dpp_tile.toml -j $(THREADS) --record --out build/signoff/dpp_tile
 
-# The top's run is split in two, which together hold every check: the kit's DRC deck reads the
-# whole block with the tiles' layouts, and took over 95 minutes for one of its parts, so it runs
-# last, after the project's checks, with a folder of its own.
-TOP_CHECKS_BUT_DRC = lock,function,logic,layout,lvs,timing,project
+# Every check of the top in one run, DRC with the kit's main rules among them, so that the run's
+# verdict is the top's sign-off (a run of part of the checks ends PARTIAL).
 signoff-top:
-	signoff run signoff/dpp_top.toml -j $(THREADS) --record --only $(TOP_CHECKS_BUT_DRC) --out build/signoff/dpp_top
-
-signoff-top-drc:
-	signoff run signoff/dpp_top.toml -j $(THREADS) --only drc --out build/signoff/dpp_top_drc
+	signoff run signoff/dpp_top.toml -j $(THREADS) --record --out build/signoff/dpp_top
 
 signoff: signoff-build
 	@mkdir -p build/signoff

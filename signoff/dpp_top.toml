@@ -1,6 +1,5 @@
 include = "signoff/dpp_top.limits.toml"
 design = "design.json"
-patience = 3
 
 # The top's build folder; the flow's ECO rounds extract a working build with -D top_build=FOLDER.
 [vars]

@@ -79,8 +79,8 @@ reports show the item covered, and says where no run covers it.
        and test mode drives the reset from ``rst_n``.
      - scan shift simulation through every chain, crossings in every mode
      - The scan shift simulation passes through all ten chains, with two captures and no extra or missing AXI clock
-       edge (runs r10, r13, and again r15), and only the two synchronizer flops are outside the chains (run r13).
-       Crossings pass in ``func`` and ``capture`` (run r13). The crossing check does not search ``shift``, so no
+       edge (runs r10, r13, r15 and r26), and only the two synchronizer flops are outside the chains (run r13).
+       Crossings pass in ``func`` and ``capture`` (runs r13, r26). The crossing check does not search ``shift``, so no
        run covers that mode.
    * - R9
      - ``rst_n`` falling just before the edge that writes trim word 77 clears the address register before the enable,
@@ -98,8 +98,8 @@ reports show the item covered, and says where no run covers it.
        channels.
      - top floorplan and global route, utilization script on the top
      - Built with 80 um pin channels and a band sized from the top's measured growth (483.84 um north strip). Global
-       route has no overflow (runs r04, r16), and the top routes with 0 violations (runs r08, r13, r16). The band is
-       52.67% utilized against the 52 to 53% window, and the physical check passes it (run r16).
+       route has no overflow (runs r04, r16), and the top routes with 0 violations (runs r08, r13, r16, r26). The
+       band is 52.68% utilized against the 52 to 53% window, and the physical check passes it (run r26).
    * - R11
      - The SRAM's clock-to-output of 5.48 ns at slow with derate leaves about 1.1 ns, while the read data travels up to
        2.4 mm through a 4:1 select.
@@ -107,7 +107,7 @@ reports show the item covered, and says where no run covers it.
      - Each wrapper registers ``A_DOUT`` at the macro pins, and every read has two cycles of latency.
      - placed timing at slow, SRAM paths in the run record
      - SRAM read paths have 1.19 ns of slack or more after placement, with ideal clocks (run r04). Sign-off setup at
-       slow passes in every mode, +0.100 ns worst (run r13).
+       slow passes in every mode, +0.121 ns worst (run r26).
    * - R12
      - The neighbour exchange has about 5 ps of hold margin at fast, since derate and 0.1 ns of pin skew take 0.185 ns
        of 0.19 ns.
@@ -115,15 +115,16 @@ reports show the item covered, and says where no run covers it.
      - Exchange registers at the tile edges within 50 ps in the tile tree, and input budgets that model the partner's
        earliest launch, so hold repair adds delay buffers.
      - flat timing at fast
-     - Flat timing passes on every exchange path, hold 0.351 ns or more at fast and 0.903 ns or more at slow, setup
-       4.88 ns or more (run r13). Exchange registers lie within 39 ps at slow in the tile tree (runs r06, r07).
+     - Flat timing passes on every exchange path, hold 0.400 ns or more at fast, setup 6.085 ns or more at slow
+       (run r26). The exchange registers of two neighbouring tiles lie within 25 ps of each other at fast and 62 ps at
+       slow in flat timing (run r26), and within 39 ps at slow in the tile tree (runs r06, r07).
    * - R13
      - Sized on its synthesized area, the tile would be placed at 67 to 70% once the tree and repairs add 15 to 20%.
      - medium
      - Tile core area is the synthesized area after scan x the growth measured on the last routed tile / 0.575.
      - utilization script on the routed tile
      - With the assumed growth of 1.2 the routed tile filled 54.73% (run r07). Sized with the measured 1.132, it fills
-       57.38% of its core, in the 57 to 58% window, and the physical check passes it (run r16).
+       57.38% of its core, in the 57 to 58% window, and the physical check passes it (runs r16, r26).
    * - S1
      - A photon shared by strips 7 and 8 that peaks between their samples gives candidates in different rotations, so
        both strips count it, for 3/4 of arrival times at a slot 3 to slot 0 seam.
@@ -153,8 +154,8 @@ reports show the item covered, and says where no run covers it.
      - The core reset asserts as well as releases on ``clk`` edges, and STA times it into the SRAM pin registers'
        logic.
      - top ``sram_reset``, recovery and removal in sign-off timing
-     - Bench run passes (runs r05, r14). Sign-off timing passes recovery and removal in every mode and corner
-       (run r13).
+     - Bench run passes (runs r05, r14, r26). Sign-off timing passes recovery and removal in every mode and corner
+       (run r26).
    * - S5
      - With the serializer capturing at the ``clk`` pin, the readout data must leave by 3.74 ns, which leaves 0.24 ns
        after 3.5 ns of clock insertion, and ADC data needs over 3 ns of hold delay.
@@ -162,8 +163,8 @@ reports show the item covered, and says where no run covers it.
      - Documented. Port budgets count from the mean clock arrival at the port registers, and the integrator clocks the
        ADC and the serializer with the block's published insertion delay, recorded per corner in the runs table.
      - sign-off timing of the port budgets, clock-tree run
-     - Sign-off timing meets every port budget against the mean arrival in every mode and corner (run r13). The
-       insertion of run r13 per corner is published in the integration notes.
+     - Sign-off timing meets every port budget against the mean arrival in every mode and corner (run r26). The
+       insertion of run r26 per corner is published in the integration notes.
    * - S6
      - When lines are dropped across a frame strobe, the receiver sees consecutive line numbers, for example 59 of one
        frame and 60 of the next, and merges two frames.

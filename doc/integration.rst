@@ -255,11 +255,13 @@ carry no metal area of the wires inside, so the chip's router sees the gates beh
 wire. The chip must either place a diode on each input wire next to the pin or check every port net with the kit's
 antenna deck on the merged GDS, which sees the whole net.
 
-The kit's stricter antenna deck, in which diodes no longer excuse a net, finds one gate of the block at 202.0 against
-200, at an input pin of the learned SRAM (position in section Figures of the layout, in the block's own
-coordinates). The kit's notes let a ratio up to 220 stand at such a pin. The
-net lies wholly inside the block, so the chip's routing cannot change it, and a strict-deck run on the chip will list
-it.
+The kit's stricter antenna deck, in which diodes no longer excuse a net, finds four gates of the block over 200
+(section Figures of the layout): two inputs of the trim SRAM (``A_BIST_BM[12]`` at 204.9 and ``A_BIST_BM[9]`` at
+204.6), whose LEF carries no antenna area, one ``sg13g2_a21oi_2`` of the top at 201.1 and one scan flop in each tile
+at 200.3. The kit's notes let a ratio up to 220 stand where a LEF carries no antenna area; the two cells' gates
+have no such excuse and stand as found, 1.1 and 0.3 over the rule. Every such net lies wholly inside the block, so the
+chip's routing cannot change it, and a strict-deck run on the chip will list them. The deck runs by hand, outside
+``make signoff``.
 
 
 Hand-off views
@@ -330,12 +332,11 @@ by hand).
 Figures of the layout
 =====================
 
-Every figure below is from run r18, ``make signoff`` from a clean checkout of commit 69c5f66, unless its row names
-another run. The timing figures come from that run's sign-off of the top, the positions from its pin order file, the
-scan figures from its scan shift simulation. The top did not sign off in that run (setup -0.250 ns on two endpoints
-and one slew pin, see the README), so these figures will change with the layout that signs off.
+Every figure below is from run r26, ``make signoff`` from a clean checkout of commit b3bc828, release 1.0, in which
+both levels signed off, unless its row names another run. The timing figures come from that run's sign-off of the
+top, the positions from its pin order file, the scan figures from its scan shift simulation.
 
-.. list-table:: Published insertion, mean clock arrival from the ``clk`` pin at the port registers (run r18)
+.. list-table:: Published insertion, mean clock arrival from the ``clk`` pin at the port registers (run r26)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -344,15 +345,15 @@ and one slew pin, see the README), so these figures will change with the layout 
      - ``axi_clk`` (ns)
    * - slow (1.08 V, 125 C)
      - 3.859
-     - 3.774
+     - 3.769
    * - typical (1.20 V, 25 C)
      - 2.436
-     - 2.390
+     - 2.388
    * - fast (1.32 V, -40 C)
      - 1.651
-     - 1.614
+     - 1.613
 
-.. list-table:: Layout, power, timing and test (run r18)
+.. list-table:: Layout, power, timing and test (run r26)
    :header-rows: 1
    :widths: 30 52 18
 
@@ -361,37 +362,38 @@ and one slew pin, see the README), so these figures will change with the layout 
      - run
    * - outline
      - 3968.16 x 1474.20 um
-     - r18
+     - r26
    * - south pins (y = 0)
      - ``adc_data`` at x 71.04 to 3604.32 um, ``rd_*`` at x 1706.40 to 1924.80 um
-     - r18
+     - r26
    * - east pins (on the east edge)
      - y 997.08 to 1467.48 um
-     - r18
+     - r26
    * - supply pins on TopMetal2
      - 73 VDD and 74 VSS strap ends on each of the west and east edges, VSS at y 1.4 to 1461.4 um and VDD at y 6.2 to
        1466.2 um (centres)
-     - r18
+     - r26
    * - static IR drop, tile, from its pins
-     - 0.12%
-     - r18
+     - 0.13%
+     - r26
    * - static IR drop, top, from the strap ends
      - 0.608% (7.29 mV, VDD)
-     - r18
+     - r26
    * - power at typical, workload (estimate)
      - 178.3 mW
-     - r18
+     - r26
    * - sign-off slack of the top
-     - setup -0.250 ns at slow (not met), hold +0.020 ns at fast
-     - r18
+     - setup +0.121 ns at slow, hold +0.021 ns at fast
+     - r26
    * - flat slack of the block
-     - setup -0.250 ns at slow (not met), hold +0.026 ns at fast
-     - r18
+     - setup +0.121 ns at slow, hold +0.027 ns at fast
+     - r26
    * - scan chains
      - 2541 flops in chains 0, 2, 4 and 6, 2540 in chains 1, 3, 5 and 7, 1250 in chains 8 and 9, no lockup latch and
        no inversion
-     - r18
-   * - strict antenna deck
-     - one gate at 202.0 (Metal1 to Metal5) at x 3230.6, y 1097.3 um, an input pin of the learned SRAM, on the
-       earlier outline; not run on run r18's layout
-     - r12, r13
+     - r26
+   * - strict antenna deck, gates over 200
+     - trim SRAM ``A_BIST_BM[12]`` 204.9 at x 3598.6, y 1074.6 um and ``A_BIST_BM[9]`` 204.6 at x 3564.9, y 1074.6 um;
+       ``sg13g2_a21oi_2`` 201.1 at x 2348.7 to 2350.4, y 1248.0 to 1250.5 um; a scan flop in each tile at 200.3, at
+       x 785.1, y 737.7 um of the tile
+     - r24, on run r22's GDS, whose databases equal run r26's

@@ -221,6 +221,56 @@ diagnosis and what followed.
      - n/r
      - n/r
      - no slew, capacitance or fanout miss; timing checks only
+   * - r22
+     - both
+     - make signoff from a clean checkout (9c77e44); 17 of 17 steps pass
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0 (router); deck passes
+     - tile 524,394 um2, top 334,428 um2
+     - tile PASS; top's two partial runs end PARTIAL, so not signed off
+   * - r23
+     - top
+     - r18's database signed off without patience
+     - -0.250
+     - n/r
+     - +0.020 (fast)
+     - n/r
+     - deck passes
+     - n/r
+     - no check timed out
+   * - r24
+     - both
+     - strict antenna deck on r18's and r22's GDS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - r22: 4 gates over 200, at most 204.9
+   * - r25
+     - top
+     - every check in one run, no patience, on r22's database
+     - +0.121
+     - 0
+     - +0.021 (fast)
+     - 0
+     - deck passes
+     - top 334,428 um2
+     - SIGNOFF PASS dpp_top
+   * - r26
+     - both
+     - make signoff from a clean checkout (b3bc828), release 1.0
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0 (router); deck passes
+     - tile 524,394 um2, top 334,428 um2
+     - SIGNOFF PASS at both levels; 16 of 16 steps
    * - r05
      - both
      - RTL benches and mutants
@@ -236,5 +286,6 @@ Cells are counted without buffers and ties, except where a row says placed. From
 command's, with extracted parasitics and propagated clocks. The records are r01_tile_size.rst, r03_tile_place.rst,
 r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
 r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
-r19_eco_trial.rst, r20_eco_critical.rst and r21_eco_memory_edges.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
+r24_strict_antenna.rst, r25_top_one_run.rst and r26_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -83,7 +83,7 @@ no NW.b1 with the 3 um halo.
      - 178.3 mW
      -
    * - views check
-     - largest difference 0.001 ns at the top's ports, every pin and direction agrees
+     - largest difference 0.003 ns at the top's ports (slow; 0.001 ns at fast), every pin and direction agrees
      - 50 ps
 
 The scan shift simulation passed on ten chains (2541, 2540 in each tile and 1250, 1250 at the top), and every

@@ -3,7 +3,7 @@ r22: make signoff from a clean checkout (9c77e44)
 ==============================================================================
 
 ``make THREADS=8 TOP_THREADS=8 signoff`` in a fresh clone of commit 9c77e44, with an empty build folder, started at
-18:35 and ended after 119 minutes. The clone had no locked limits beside it, so the lock check was not applicable
+18:35 and ended after 118 minutes. The clone had no locked limits beside it, so the lock check was not applicable
 there; the checkout's own limits files are copies of the locked ones.
 
 .. image:: r22_top.png
@@ -99,7 +99,7 @@ the final database is bit-identical to run r21's (6_final.odb), so the ECO stage
      - ten chains traced and shifted (2541, 2540 in each tile; 1250, 1250 at the top)
      -
    * - views check
-     - largest difference 0.001 ns at the top's ports (72 values at each corner), every pin and direction agrees
+     - largest difference 0.003 ns at the top's ports and 0.014 ns at the tile's (both at slow), every pin and direction agrees
      - 50 ps
 
 Every negative run failed its spoiled input, as it must. runs/signoff.csv is not taken from this run; run r26, the

@@ -13,16 +13,16 @@ dpp_tile,synth_cells,21125
 dpp_tile,timed_endpoints,43839
 dpp_tile,wire_length_um,1.21624e+06
 dpp_top,bench_words_per_ready_cycle,1
-dpp_top,cell_area_um2,334461
+dpp_top,cell_area_um2,334428
 dpp_top,core_area_um2,5.81986e+06
 dpp_top,die_area_um2,5.84986e+06
 dpp_top,excepted_endpoints,1576
 dpp_top,exceptions,8
-dpp_top,hold_slack_ns,0.019876
+dpp_top,hold_slack_ns,0.020797
 dpp_top,max_delays_ns,7.142
 dpp_top,period_ns,7.142
-dpp_top,power_mw,178.294
-dpp_top,setup_slack_ns,-0.250024
+dpp_top,power_mw,178.295
+dpp_top,setup_slack_ns,0.120857
 dpp_top,synth_cells,7768
 dpp_top,timed_endpoints,19692
-dpp_top,wire_length_um,2.40163e+06
+dpp_top,wire_length_um,2.40121e+06

@@ -65,7 +65,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test four-state tile-bench top-ci-fragment tile-place tile-early tile-check
+CI_STEPS = model-test four-state tile-bench top-ci-fragment eco-rounding-bench tile-place tile-early tile-check
 
 ci:
 	@mkdir -p build/ci
@@ -127,17 +127,105 @@ wells-negative:
 # VIEWS
 -include flow/views/views.mk
 
+# RELEASE 1.1 ECO
+# The rounded baseline as an ECO on release 1.0's routed databases (eco/baseline_rounding). The
+# patched sources, the ECO's layout and its views lie under build/eco/baseline_rounding; the
+# project checks run there with the same scripts.
+ECO_ROUNDING = build/eco/baseline_rounding
+ECO_ROUNDING_MAKE = $(MAKE) --no-print-directory -f eco/baseline_rounding/eco.mk THREADS=$(THREADS) \
+  TOP_THREADS=$(or $(TOP_THREADS),$(THREADS))
+ECO_ROUNDING_CHECK = PHYSICAL_TILE_DATABASE=$(ECO_ROUNDING)/dpp_tile/6_final.odb \
+  PHYSICAL_TILE_LEF=$(ECO_ROUNDING)/dpp_tile/views/dpp_tile.lef PHYSICAL_TOP_DATABASE=$(ECO_ROUNDING)/dpp_top/6_final.odb
+ECO_ROUNDING_FLAT = FLAT_OUT=$(ECO_ROUNDING)/flat FLAT_TOP_NETLIST=$(ECO_ROUNDING)/dpp_top/6_final.v \
+  FLAT_TILE_NETLIST=$(ECO_ROUNDING)/dpp_tile/6_final.v \
+  FLAT_TOP_SPEF=build/signoff/dpp_top_rounding/parasitics/$(1).spef \
+  FLAT_TILE_SPEF=build/signoff/dpp_tile_rounding/parasitics/$(1).spef
+ECO_ROUNDING_VIEWS = VIEWS_OUT=$(ECO_ROUNDING)/views VIEWS_TILE_BUILD=$(ECO_ROUNDING)/dpp_tile \
+  VIEWS_TOP_BUILD=$(ECO_ROUNDING)/dpp_top VIEWS_TOP_SPEF=build/signoff/dpp_top_rounding/parasitics
+
+.PHONY: eco-rounding-source eco-rounding eco-rounding-bench signoff-tile-rounding signoff-top-rounding
+.PHONY: flat-timing-rounding flat-negative-rounding physical-check-rounding physical-negative-rounding
+.PHONY: scan-shift-rounding scan-negative-rounding four-state-rounding wells-check-rounding
+.PHONY: views-rounding views-check-rounding views-negative-rounding
+eco-rounding-source:
+	$(ECO_ROUNDING_MAKE) source
+
+eco-rounding:
+	$(ECO_ROUNDING_MAKE) top
+
+# CI judges the patched model, sources and benches at both levels.
+eco-rounding-bench: eco-rounding-source
+	@status=0; \
+	python3 -m pytest -q -p no:cacheprovider $(ECO_ROUNDING)/src/model/ || status=1; \
+	signoff run signoff/dpp_tile_rounding.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci_tile_rounding || status=1; \
+	signoff run signoff/dpp_top_rounding.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci_top_rounding || status=1; \
+	test $$status -eq 0
+
+signoff-tile-rounding:
+	signoff run signoff/dpp_tile_rounding.toml -j $(THREADS) --record --out build/signoff/dpp_tile_rounding
+
+signoff-top-rounding:
+	signoff run signoff/dpp_top_rounding.toml -j $(THREADS) --record --out build/signoff/dpp_top_rounding
+
+flat-timing-rounding:
+	@status=0; \
+	$(call ECO_ROUNDING_FLAT,slow_1p08V_125C) flow/checks/flat_timing.sh slow || status=1; \
+	$(call ECO_ROUNDING_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast || status=1; \
+	test $$status -eq 0
+
+flat-negative-rounding:
+	$(call ECO_ROUNDING_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast --negative
+
+physical-check-rounding:
+	$(ECO_ROUNDING_CHECK) $(OPENROAD_RUN) flow/checks/physical.tcl
+
+physical-negative-rounding:
+	$(ECO_ROUNDING_CHECK) flow/checks/physical_negative.sh
+
+# The patched copy's own scripts, so that their outputs stay in its folder.
+scan-shift-rounding:
+	$(ECO_ROUNDING)/src/tests/scan/run.sh $(ECO_ROUNDING)/dpp_top/6_final.v $(ECO_ROUNDING)/dpp_tile/6_final.v
+
+scan-negative-rounding:
+	$(ECO_ROUNDING)/src/tests/scan/run.sh --negative $(ECO_ROUNDING)/dpp_top/6_final.v $(ECO_ROUNDING)/dpp_tile/6_final.v
+
+four-state-rounding:
+	$(ECO_ROUNDING)/src/tests/four_state/run.sh
+
+tile-check-rounding:
+	CHECK_DATABASE=$(ECO_ROUNDING)/dpp_tile/6_final.odb CHECK_TARGETS=flow/tile/targets.tcl \
+	  CHECK_CONFIG=flow/tile/config.mk $(OPENROAD_RUN) flow/check_targets.tcl
+
+wells-check-rounding:
+	flow/checks/wells.sh $(ECO_ROUNDING)/dpp_top/6_final.gds dpp_top $(ECO_ROUNDING)/wells
+
+views-rounding:
+	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views
+
+views-check-rounding:
+	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views-check
+
+views-negative-rounding:
+	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views-negative
+
 # SIGN-OFF
-# Builds both levels to GDS, then runs the sign-off command on each and every project check. Every
-# step runs even after a failure, and the summary lists them all.
+# Builds both levels to GDS and the ECO on them, then runs the sign-off command on each
+# configuration and every project check. Every step runs even after a failure, and the summary
+# lists them all.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
   scan-shift scan-negative four-state tile-check top-check wells-check wells-negative views views-check \
-  views-negative
+  views-negative signoff-tile-rounding signoff-top-rounding flat-timing-rounding flat-negative-rounding \
+  physical-check-rounding physical-negative-rounding scan-shift-rounding scan-negative-rounding \
+  four-state-rounding tile-check-rounding wells-check-rounding views-rounding views-check-rounding \
+  views-negative-rounding
 
 .PHONY: signoff signoff-build signoff-tile signoff-top
 signoff-build:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-rounding
 
 signoff-tile:
 	signoff run signoff/dpp_tile.toml -j $(THREADS) --record --out build/signoff/dpp_tile

@@ -309,6 +309,30 @@ the chip must treat the AXI paths as two-cycle paths qualified by ``axi_phase``.
 clock pins as reference pins, so they serve with the netlist and SPEF, not with the Liberty model.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes one rule of the lane arithmetic: each lane subtracts its baseline rounded half up,
+``b = (B + 128) >>> 8``, instead of floored (specification, section Baseline). Note that the customer's requirements
+let only the Wiener output round, so release 1.1 can replace release 1.0 in the chip only once the customer has
+changed that rule. For the same input, release 1.1 gives different peaks, bins, pile-up counts and learned values.
+
+The change was made as an ECO on release 1.0's routed tile, and the top is release 1.0's routed top with the new
+tile. For the chip:
+
+- Nothing changes at the pins. Both LEFs, the pin order files and the top's netlist, placement and wiring are release
+  1.0's, and the tile's outline, pins, clock tree and every start cell's place are unchanged.
+- The tile's GDS, netlist and SPEF change inside the tile (50 cells added, no cell removed or moved). The block's
+  GDS holds the new tile.
+- The Liberty of both levels is written again from the new extraction. No port arc moved by more than the views
+  check's tolerance, because the changed path runs between registers inside the tile.
+- Software cannot tell the releases apart: the ID register reads 0x44505031 in both, since the frozen top cannot
+  change it. Release 1.1 is known by its netlist and GDS.
+
+``make signoff`` builds release 1.0 and then the ECO. The ECO's views are written into
+build/eco/baseline_rounding/views/, with the same files and checks as release 1.0's in build/views/.
+
+
 Estimates and what was not checked
 ==================================
 

@@ -12,6 +12,19 @@ dpp_tile,setup_slack_ns,0.509085
 dpp_tile,synth_cells,21125
 dpp_tile,timed_endpoints,43839
 dpp_tile,wire_length_um,1.21624e+06
+dpp_tile_rounding,cell_area_um2,524989
+dpp_tile_rounding,core_area_um2,913955
+dpp_tile_rounding,die_area_um2,955367
+dpp_tile_rounding,excepted_endpoints,105
+dpp_tile_rounding,exceptions,5
+dpp_tile_rounding,hold_slack_ns,0.066723
+dpp_tile_rounding,max_delays_ns,1.5
+dpp_tile_rounding,period_ns,7.142
+dpp_tile_rounding,power_mw,41.5099
+dpp_tile_rounding,setup_slack_ns,0.508925
+dpp_tile_rounding,synth_cells,21280
+dpp_tile_rounding,timed_endpoints,43839
+dpp_tile_rounding,wire_length_um,1.21807e+06
 dpp_top,bench_words_per_ready_cycle,1
 dpp_top,cell_area_um2,334428
 dpp_top,core_area_um2,5.81986e+06

@@ -13,9 +13,12 @@ odb = "$eco_build/dpp_top/6_final.odb"
 gds = "$eco_build/dpp_top/6_final.gds"
 
 # FROZEN
-# Nothing of the top's own layout changes: its cells, places, wires and fill are release 1.0's.
+# Nothing of the top's own layout changes: its cells, places, wires and fill are release 1.0's. The
+# ECO's database is a copy of release 1.0's, since the tile's LEF is unchanged, and the command will
+# not take a start that is the final file itself, so the start is release 1.0's layout as the DEF
+# that its final stage wrote beside the database.
 [frozen]
-start = "build/dpp_top/6_final.odb"
+start = "build/dpp_top/gds/6_final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 

@@ -65,15 +65,11 @@ $(ECO_TOP)/1_synth.v: $(ECO_SOURCE)/prepared
 # TILE
 # The netlist edit, placement and routing on release 1.0's routed tile, then the flow's own final
 # stage (fill, extraction, outputs) and stream.
-ECO_INPUTS_tile = $(RELEASE_TILE)/6_final.odb $(RELEASE_TILE)/signoff_rc/parasitics/slow_1p08V_125C.spef \
-  $(RELEASE_TILE)/signoff_rc/parasitics/fast_1p32V_m40C.spef $(ECO_SCRIPTS)/eco.tcl \
-  flow/tile/final.tcl flow/tile/load.tcl flow/tile/config.mk flow/stream.sh flow/constraints/dpp_tile_flow.sdc
+ECO_INPUTS_tile = $(RELEASE_TILE)/6_final.odb $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/picture.tcl flow/tile/final.tcl flow/tile/load.tcl flow/tile/config.mk flow/stream.sh flow/constraints/dpp_tile_flow.sdc
 
 $(ECO_TILE)/6_final.odb: $(ECO_STAMPS)/tile.sum
 	rm -rf $(ECO_TILE)
-	$(call eco_stage,$(ECO_SCRIPTS)/eco.tcl,$(ECO_TILE),eco,ECO_START=$(RELEASE_TILE)/6_final.odb \
-	  ECO_SPEF_SLOW=$(RELEASE_TILE)/signoff_rc/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(RELEASE_TILE)/signoff_rc/parasitics/fast_1p32V_m40C.spef)
+	$(call eco_stage,$(ECO_SCRIPTS)/eco.tcl,$(ECO_TILE),eco,ECO_START=$(RELEASE_TILE)/6_final.odb)
 	$(call eco_stage,flow/tile/final.tcl,$(ECO_TILE),final)
 	flow/stream.sh dpp_tile $(ECO_TILE)/gds/6_final.def $(ECO_TILE)/6_final.gds > $(ECO_TILE)/logs/stream.log 2>&1 \
 	  || { tail -20 $(ECO_TILE)/logs/stream.log; exit 1; }
@@ -86,13 +82,27 @@ $(ECO_TILE)/6_final.odb: $(ECO_STAMPS)/tile.sum
 
 # One corner a session, from the sign-off command's extraction of the ECO layout, as in the tile's
 # own views stage.
-$(ECO_TILE)/views/dpp_tile.lef: $(ECO_TILE)/6_final.odb $(ECO_SYNTH)/1_synth.v
+$(ECO_TILE)/views/dpp_tile.lef: $(ECO_TILE)/6_final.odb $(ECO_SYNTH)/1_synth.v $(ECO_SCRIPTS)/report.tcl
 	@mkdir -p $(ECO_TILE)/views
 	signoff run signoff/dpp_tile_rounding.toml -j $(THREADS) --only parasitics --out $(ECO_TILE)/signoff_rc \
 	  > $(ECO_TILE)/logs/extraction.log 2>&1 || { tail -20 $(ECO_TILE)/logs/extraction.log; exit 1; }
 	$(call eco_stage,flow/tile/write_views.tcl,$(ECO_TILE),write_views_slow,VIEW_CORNER=slow)
 	$(call eco_stage,flow/tile/write_views.tcl,$(ECO_TILE),write_views_typ,VIEW_CORNER=typ)
 	$(call eco_stage,flow/tile/write_views.tcl,$(ECO_TILE),write_views_fast,VIEW_CORNER=fast)
+	$(call eco_stage,$(ECO_SCRIPTS)/report.tcl,$(ECO_TILE),report_release_slow,REPORT_CORNER=slow \
+	  REPORT_DATABASE=$(RELEASE_TILE)/6_final.odb REPORT_SPEF_DIR=$(RELEASE_TILE)/signoff_rc/parasitics \
+	  REPORT_OUTPUT=$(ECO_TILE)/reports/y1_release)
+	$(call eco_stage,$(ECO_SCRIPTS)/report.tcl,$(ECO_TILE),report_release_fast,REPORT_CORNER=fast \
+	  REPORT_DATABASE=$(RELEASE_TILE)/6_final.odb REPORT_SPEF_DIR=$(RELEASE_TILE)/signoff_rc/parasitics \
+	  REPORT_OUTPUT=$(ECO_TILE)/reports/y1_release)
+	$(call eco_stage,$(ECO_SCRIPTS)/report.tcl,$(ECO_TILE),report_eco_slow,REPORT_CORNER=slow \
+	  REPORT_DATABASE=$(ECO_TILE)/6_final.odb REPORT_SPEF_DIR=$(ECO_TILE)/signoff_rc/parasitics \
+	  REPORT_OUTPUT=$(ECO_TILE)/reports/y1_eco)
+	$(call eco_stage,$(ECO_SCRIPTS)/report.tcl,$(ECO_TILE),report_eco_fast,REPORT_CORNER=fast \
+	  REPORT_DATABASE=$(ECO_TILE)/6_final.odb REPORT_SPEF_DIR=$(ECO_TILE)/signoff_rc/parasitics \
+	  REPORT_OUTPUT=$(ECO_TILE)/reports/y1_eco)
+	@cat $(ECO_TILE)/reports/y1_release_slow.txt $(ECO_TILE)/reports/y1_release_fast.txt \
+	  $(ECO_TILE)/reports/y1_eco_slow.txt $(ECO_TILE)/reports/y1_eco_fast.txt
 	@if cmp -s $@ $(RELEASE_TILE)/views/dpp_tile.lef; then echo "eco: the tile's LEF equals release 1.0's"; \
 	  else echo "eco: the tile's LEF differs from release 1.0's"; diff $@ $(RELEASE_TILE)/views/dpp_tile.lef | head -20; fi
 

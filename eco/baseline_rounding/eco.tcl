@@ -39,54 +39,6 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
-# Worst setup and hold slack of each lane's y1_4 data pins, over both corners.
-proc y1_slack {title} {
-  foreach lane {0 1} {
-    set worst_setup 1e9
-    set worst_hold 1e9
-    set count 0
-    foreach pin [get_pins -hierarchical *u_baseline.y1_4*/D] {
-      if {![regexp "^g_lane\\\\?\\\[$lane" [get_full_name $pin]]} {
-        continue
-      }
-      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
-      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
-      incr count
-    }
-    if {$count != 13} {
-      error "lane $lane has $count y1_4 data pins, not 13"
-    }
-    note [format "%s lane %d y1_4: setup %.3f ns, hold %.3f ns" $title $lane $worst_setup $worst_hold]
-  }
-}
-
-# The data pin of one y1_4 register.
-proc y1_pin {lane bit} {
-  foreach pin [get_pins -hierarchical *u_baseline.y1_4*/D] {
-    if {[regexp "^g_lane\\\\?\\\[$lane.*y1_4\\\\?\\\[$bit\\\\?\\\]" [get_full_name $pin]]} {
-      return $pin
-    }
-  }
-  error "no y1_4\[$bit\] data pin in lane $lane"
-}
-
-# Setup and hold paths into the top and bottom bits of each lane's y1_4.
-proc y1_paths {tag} {
-  foreach lane {0 1} {
-    report_checks -path_delay max -to [y1_pin $lane 12] -format full_clock_expanded -fields {slew cap fanout} \
-      > $::reports/${tag}_setup_lane$lane.txt
-    report_checks -path_delay min -to [y1_pin $lane 0] -format full_clock_expanded -fields {slew cap fanout} \
-      > $::reports/${tag}_hold_lane$lane.txt
-  }
-}
-
-# PARASITICS
-# Each corner's extraction of the start database, from the sign-off command.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-y1_slack "before the change"
-y1_paths eco_before
-
 # INCREMENTAL ROUTING
 # Opened before the edit, so that the global router sees every new and changed net. The fillers
 # make room for the new cells.
@@ -208,15 +160,7 @@ if {$violations > 0 || $unrouted > 0} {
   error "the ECO's detailed route left $violations violations and $unrouted unrouted nets"
 }
 
-# Written before extraction, which drops the router's minimum-area patches from the wires.
 write_db $::env(TILE_BUILD)/5_2_route.odb
-
-# TIMING AFTER
-# The flow's extraction of the changed layout; the sign-off command extracts again at each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-y1_slack "after the change (flow extraction)"
-y1_paths eco_after
 
 set report [open $reports/eco.txt w]
 puts $report [join $lines \n]

@@ -39,3 +39,17 @@ dpp_top,setup_slack_ns,0.120857
 dpp_top,synth_cells,7768
 dpp_top,timed_endpoints,19692
 dpp_top,wire_length_um,2.40121e+06
+dpp_top_rounding,bench_words_per_ready_cycle,1
+dpp_top_rounding,cell_area_um2,334428
+dpp_top_rounding,core_area_um2,5.81986e+06
+dpp_top_rounding,die_area_um2,5.84986e+06
+dpp_top_rounding,excepted_endpoints,1576
+dpp_top_rounding,exceptions,8
+dpp_top_rounding,hold_slack_ns,0.023533
+dpp_top_rounding,max_delays_ns,7.142
+dpp_top_rounding,period_ns,7.142
+dpp_top_rounding,power_mw,178.466
+dpp_top_rounding,setup_slack_ns,0.120857
+dpp_top_rounding,synth_cells,7768
+dpp_top_rounding,timed_endpoints,19692
+dpp_top_rounding,wire_length_um,2.40121e+06

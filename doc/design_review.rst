@@ -207,19 +207,19 @@ change, and each register had over 500 free sites within 20 um.
      - medium
      - The RTL forms the sum in 21 bits, which the ECO netlist equals at every state.
      - sign-off ``equiv`` and ``rtl`` of dpp_tile_rounding
-     - passes (run r27)
+     - passes (runs r27, r28)
    * - E3
      - Two model unit tests hard-code the floor, so the model tests fail on the patched model.
      - medium
      - The ECO's test patch updates them and adds tests of the rounding at the limits.
      - model tests of the patched copy, in CI
-     - passes (run r27)
+     - passes (runs r27, r28)
    * - E4
      - The model's studies compute ``b`` with a floor of their own, so their figures stay those of release 1.0.
      - low
      - The studies call the model's baseline. The specification's study figures give both releases.
      - the model's studies
-     - passes (run r27)
+     - passes (runs r27, r28)
    * - E5
      - For the same input, peaks, bins, pile-up counts and learned values move (converge strip 1 ends at pole 15408
        instead of 15456). No case reached ``y1`` near -4095 or 4095 with ``B[7]`` set.
@@ -227,13 +227,13 @@ change, and each register had over 500 free sites within 20 um.
      - The vectors are generated from the patched model. A new tile run covers the half cases, the ends of the range
        and the pole near 1, each failing on release 1.0's RTL.
      - tile ``rounding``, ``arith``, ``strobe``, ``converge``; top ``workload``, ``drops``, ``align``
-     - passes (run r27)
+     - passes (runs r27, r28)
    * - E6
      - A frozen table that keeps ``logic`` or ``netlist`` fails on any functional change.
      - low
      - The tile's ECO keeps ports, pins, pin order, outline, clock tree and placement. The top keeps everything.
      - sign-off ``frozen`` of both ECO configurations
-     - passes (run r27)
+     - passes (runs r27, r28)
    * - E7
      - The ID register reads 0x44505031 in both releases, and the frozen top cannot change it, so software cannot
        tell release 1.1 from release 1.0.

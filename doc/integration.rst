@@ -324,8 +324,9 @@ tile. For the chip:
   1.0's, and the tile's outline, pins, clock tree and every start cell's place are unchanged.
 - The tile's GDS, netlist and SPEF change inside the tile (50 cells added, no cell removed or moved). The block's
   GDS holds the new tile.
-- The Liberty of both levels is written again from the new extraction. No port arc moved by more than the views
-  check's tolerance, because the changed path runs between registers inside the tile.
+- The Liberty of both levels is written again from the new extraction. The changed path runs between registers
+  inside the tile, and the views check holds both levels' Liberty to flat timing of the ECO layout within 0.014 ns
+  (run r28, the same largest differences as release 1.0's).
 - Software cannot tell the releases apart: the ID register reads 0x44505031 in both, since the frozen top cannot
   change it. Release 1.1 is known by its netlist and GDS.
 

@@ -945,7 +945,8 @@ Verification plan
 
 The top bench drives the whole block with the tiles as RTL and checks it against the reference model. The tile bench
 checks the lane arithmetic against the model. Both are self-checking and end with ``BENCH PASS`` or ``BENCH FAIL``.
-The design review's items are named R1 to R13 and the second review's cases S1 to S6.
+The design review's items are named R1 to R13, the second review's cases S1 to S6, and the review of release
+1.1's change E1 to E7.
 
 .. list-table:: Tile bench runs
    :header-rows: 1

@@ -271,6 +271,26 @@ diagnosis and what followed.
      - 0 (router); deck passes
      - tile 524,394 um2, top 334,428 um2
      - SIGNOFF PASS at both levels; 16 of 16 steps
+   * - r27
+     - tile ECO
+     - rounded baseline: netlist edit, incremental route, sign-off of both ECO configurations
+     - +0.509 (tile, sign-off)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 (router); deck passes
+     - 50 cells added, 453 nets rerouted
+     - SIGNOFF PASS dpp_tile_rounding; top's frozen start refused, then passed from the DEF
+   * - r28
+     - both
+     - make signoff from a clean checkout (ca544ba), releases 1.0 and 1.1
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.024 (fast, ECO top)
+     - 0
+     - 0 (router); deck passes
+     - ECO tile 524,989 um2, top 334,428 um2
+     - SIGNOFF PASS at all four configurations; 29 of 29 steps
    * - r05
      - both
      - RTL benches and mutants
@@ -287,5 +307,5 @@ command's, with extracted parasitics and propagated clocks. The records are r01_
 r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_top_route.rst, r09_make_signoff.rst,
 r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
 r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
-r24_strict_antenna.rst, r25_top_one_run.rst and r26_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r24_strict_antenna.rst, r25_top_one_run.rst, r26_make_signoff.rst, r27_eco_rounding.rst and r28_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -323,7 +323,9 @@ tile. For the chip:
 - Nothing changes at the pins. Both LEFs, the pin order files and the top's netlist, placement and wiring are release
   1.0's, and the tile's outline, pins, clock tree and every start cell's place are unchanged.
 - The tile's GDS, netlist and SPEF change inside the tile (50 cells added, no cell removed or moved). The block's
-  GDS holds the new tile.
+  GDS holds the new tile, and the block's netlist, SPEF and SDC are release 1.0's but for their header lines.
+- The tile's SDC files name other internal registers as reference pins, because the register nearest the mean clock
+  arrival moved. The budgets are the same.
 - The Liberty of both levels is written again from the new extraction. The changed path runs between registers
   inside the tile, and the views check holds both levels' Liberty to flat timing of the ECO layout within 0.014 ns
   (run r28, the same largest differences as release 1.0's).

@@ -47,6 +47,17 @@ tile-early: tile-place
 tile-bench:
 	signoff run signoff/dpp_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_tile
 
+# The hits bench's watchdog and trim check fail on the bench's negative tests, and the script that
+# judges them fails on a copy of the bench without those checks.
+.PHONY: hits-bench-negative
+hits-bench-negative:
+	@status=0; \
+	tests/hits_bench/run.sh || status=1; \
+	if tests/hits_bench/run.sh --spoil; then \
+	  echo "hits-bench-negative: the spoiled bench was not caught"; status=1; \
+	else echo "hits-bench-negative: the spoiled bench was caught, as expected"; fi; \
+	test $$status -eq 0
+
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/
 
@@ -65,7 +76,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test four-state tile-bench top-ci-fragment eco-rounding-bench eco-metal-lock tile-place tile-early \
+CI_STEPS = model-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock tile-place tile-early \
   tile-check
 
 ci:

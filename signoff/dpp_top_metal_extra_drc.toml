@@ -1,6 +1,10 @@
 include = "signoff/dpp_top.limits.toml"
 design = "design.json"
 
+# The latch-up part of the extra rules (extra4) had not ended after the 180 minutes that the
+# default patience of 3 gives (run r29). A patience of 5 gives every part 300 minutes.
+patience = 5
+
 # Release 1.0.1's top for its DRC with the kit's extra rules: the metal-only antenna ECO on release
 # 1.0's routed top, with the ECO tile's views and layout.
 [vars]

@@ -648,6 +648,22 @@ module dpp_tile_hits_tb;
         run_phase("ties");
       end
 
+      // NEGATIVE INPUTS
+      // Not listed in the sign-off configurations: tests/hits_bench/run.sh runs them to see the
+      // bench's own checks fail. Each must end in BENCH FAIL with its check's message.
+      // Waits for a line that is never strobed, so only the watchdog ends the run.
+      "stall":
+        @(posedge line_done);
+
+      // Three tables of trim writes, more than the lead of the run can take.
+      "trim_overrun": begin
+        for (int table_id = 0; table_id < 3; table_id++)
+          for (int address = 0; address < 32; address++)
+            queue_trim(address, table_word(table_id, address));
+        boundary_stimulus(1);
+        run_phase("overrun");
+      end
+
       default:
         fail(C_SETUP, $sformatf("unknown test %s", test_name));
     endcase

@@ -76,7 +76,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock tile-place tile-early \
+CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock tile-place tile-early \
   tile-check
 
 ci:
@@ -300,6 +300,19 @@ eco-metal-lock:
 	done; \
 	test $$status -eq 0
 
+# RELEASE SUMS
+# The databases, DEFs and GDS files of the three releases against the sums of their run records,
+# the GDS with the stream's dates masked.
+.PHONY: release-sums release-sums-negative gds-md5-test
+release-sums:
+	flow/checks/release_sums.sh
+
+release-sums-negative:
+	flow/checks/release_sums.sh --negative
+
+gds-md5-test:
+	python3 -m pytest -q -p no:cacheprovider tests/gds_md5/
+
 # The top's DRC with the kit's extra rules (latch-up among them), run by hand: it takes hours.
 .PHONY: top-metal-extra-drc
 top-metal-extra-drc:
@@ -317,7 +330,7 @@ SIGNOFF_STEPS_1_1 = signoff-tile-rounding signoff-top-rounding flat-timing-round
   four-state-rounding wells-check-rounding views-rounding views-check-rounding views-negative-rounding
 SIGNOFF_STEPS_1_0_1 = signoff-tile-metal signoff-top-metal flat-timing-metal flat-negative-metal \
   physical-check-metal physical-negative-metal scan-shift-metal scan-negative-metal four-state-metal \
-  wells-check-metal views-metal views-check-metal views-negative-metal
+  wells-check-metal views-metal views-check-metal views-negative-metal release-sums release-sums-negative
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-steps-1.0 signoff-steps-1.1 signoff-steps-1.0.1
 signoff-build:

@@ -1013,6 +1013,17 @@ pulses follow from the rules above without the model. It reads no vectors and ru
      - every pair of neighbours, the partner tiles' edge strips on ``nbr_w_in`` and ``nbr_e_in`` included, at
        ``tau + 1`` and ``tau - 3``, with equal amplitudes and amplitudes one apart, 682 and 1365 holding alternate bits
      - S1
+   * - ``+test=stall``
+     - negative test, not a sign-off run: waits for a line that is never strobed, so the bench's watchdog must end
+       it with ``BENCH FAIL``
+     -
+   * - ``+test=trim_overrun``
+     - negative test, not a sign-off run: queues more trim writes than the lead of a run can take, so the check for
+       writes left at the start of the run must fail it
+     -
+
+``make hits-bench-negative`` runs both negative tests and ``+test=ties`` as a control, and the same on a copy of the
+bench without those two checks, where it must report a failure.
 
 .. list-table:: Top bench runs
    :header-rows: 1

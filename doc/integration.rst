@@ -340,11 +340,12 @@ Release 1.0.1
 
 Release 1.0.1 is release 1.0 with four nets rerouted in metal, so that the kit's stricter antenna deck finds no gate
 at or over 200. Its function, netlist, cells and their places, pins and outline are release 1.0's. It is the
-candidate release for the chip, signed off in the working tree (run r29) but not yet by a clean-checkout run of
-``make signoff``. For the chip:
+release for the chip, signed off by run r31 (``make signoff`` in a clean clone of commit 156211b, ``SIGNOFF PASS`` at
+all six configurations of the three releases). For the chip:
 
 - Nothing changes at the pins or in function. Both LEFs, both netlists and the pin order files are release 1.0's
-  but for the lines that name their source (run r29).
+  but for the lines that name their source (runs r29 and r31; run r31's views equal run r29's but for the dates in
+  the SPEF headers).
 - The GDS of both levels changes on Metal2 to Metal5 and their vias alone, on four nets: ``net5881`` in each tile,
   and ``net667``, ``net695`` and ``net4964`` at the top. No base layer, no fill and no other net changes, which the
   sign-off command's frozen check holds (1 net rerouted in the tile, 3 at the top).

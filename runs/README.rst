@@ -321,8 +321,8 @@ diagnosis and what followed.
      - 0
      - 0 (router); deck passes
      - 0 cells changed in release 1.0.1; 1 and 3 nets rerouted
-     - SIGNOFF PASS at all six configurations; 42 of 42 steps in 158 minutes; every database, DEF and GDS (dates
-       masked) equal to runs r26, r28 and r29
+     - SIGNOFF PASS at all six configurations; 42 of 42 steps in 158 minutes; the 17 files of the release sums
+       (databases, DEFs, GDS with dates masked) equal to runs r26, r28 and r29
    * - r05
      - both
      - RTL benches and mutants

@@ -62,7 +62,8 @@ Steps (build/signoff/steps.txt)::
    signoff: 42 passed, 0 failed
 
 The three rows ran side by side, so each step took longer than alone: the three tile runs at 8 threads each shared
-15 cores with each other and with the extra DRC run of this session (section DRC with the extra rules below).
+15 cores with each other and with the extra DRC run of this session (section DRC with the extra rules below). A CI
+run shared the machine during the build, from 15:43 to 16:00.
 
 Verdicts::
 
@@ -126,9 +127,26 @@ run failing on a changed md5 sum and a changed GDS sum as it must.
 DRC with the extra rules
 ========================
 
-The top's DRC with the kit's extra rules ran again on release 1.0.1's top GDS in the working tree (its dates aside,
-the same GDS as this run's), with a patience of 5 (300 minutes a part) in place of run r29's 3; see the README's open
-items for its result.
+The top's DRC with the kit's extra rules ran again, by hand, on release 1.0.1's top GDS in the working tree (md5
+39647d39a3115196b7ea656321e2b2aa, equal to this run's with the dates masked): ``make THREADS=4 top-metal-extra-drc``
+with signoff/dpp_top_metal_extra_drc.toml at commit 4dad7db, whose patience of 5 gives each part 300 minutes in place
+of run r29's 180. It started at 15:13 and ended at 19:18, after 14,751 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 14751 s
+         deck         ran 862 KLayout rules, 0 markers
+   front end, back end, wells      0 markers (184 to 321 s each)
+   extra0                          0 markers, 7,022 s
+   extra1 (LU.a among them)        0 markers, 892 s
+   extra2 (LU.d among them)        0 markers, 392 s
+   extra3 (LU.d1 among them)       0 markers, 359 s
+   extra4 (LU.c, LU.c1)            0 markers, 14,558 s
+   extra5                          0 markers, 194 s
+
+Every latch-up rule of the deck (LU.a, LU.c, LU.c1, LU.d, LU.d1) reports 0 errors on the top. The command reads the
+tiles and the kit's SRAMs as black boxes here: the tile's own sign-off DRC runs the kit's main rules, and the extra
+rules have not run on the tile's layout. Density was not checked.
 
 Strict antenna deck
 ===================

@@ -323,6 +323,16 @@ diagnosis and what followed.
      - 0 cells changed in release 1.0.1; 1 and 3 nets rerouted
      - SIGNOFF PASS at all six configurations; 42 of 42 steps in 158 minutes; the 17 files of the release sums
        (databases, DEFs, GDS with dates masked) equal to runs r26, r28 and r29
+   * - r32
+     - both
+     - make signoff from a clean checkout (e379e96), releases 1.0, 1.1 and 1.0.1 with the release sums step
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.021 (fast, top)
+     - 0
+     - 0 (router); deck passes
+     - 0 cells changed in release 1.0.1; 1 and 3 nets rerouted
+     - SIGNOFF PASS at all six configurations; 44 of 44 steps in 157 minutes; release sums 17 of 17
    * - r05
      - both
      - RTL benches and mutants
@@ -340,5 +350,5 @@ r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_
 r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
 r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
 r24_strict_antenna.rst, r25_top_one_run.rst, r26_make_signoff.rst, r27_eco_rounding.rst, r28_make_signoff.rst,
-r29_eco_metal.rst, r30_make_signoff.rst and r31_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst and r32_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

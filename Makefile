@@ -76,8 +76,8 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock tile-place tile-early \
-  tile-check
+CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock \
+  eco-power-bench power-breakdown-test tile-place tile-early tile-check
 
 ci:
 	@mkdir -p build/ci
@@ -300,6 +300,97 @@ eco-metal-lock:
 	done; \
 	test $$status -eq 0
 
+# RELEASE 1.0.2
+# The low-power release (eco/low_power): the patched RTL built from synthesis on release 1.0.1's
+# outline and pins with an activity-sized clock tree, and release 1.0.1's routed top with that
+# tile. Its scan and four-state scripts run from the patched copy under build/eco/low_power/src.
+ECO_POWER = build/eco/low_power
+ECO_POWER_MAKE = $(MAKE) --no-print-directory -f eco/low_power/eco.mk THREADS=$(THREADS) \
+  TOP_THREADS=$(or $(TOP_THREADS),$(THREADS))
+ECO_POWER_CHECK = PHYSICAL_TILE_DATABASE=$(ECO_POWER)/dpp_tile/6_final.odb \
+  PHYSICAL_TILE_LEF=$(ECO_POWER)/dpp_tile/views/dpp_tile.lef PHYSICAL_TOP_DATABASE=$(ECO_POWER)/dpp_top/6_final.odb
+ECO_POWER_FLAT = FLAT_OUT=$(ECO_POWER)/flat FLAT_TOP_NETLIST=$(ECO_POWER)/dpp_top/6_final.v \
+  FLAT_TILE_NETLIST=$(ECO_POWER)/dpp_tile/6_final.v \
+  FLAT_TOP_SPEF=build/signoff/dpp_top_power/parasitics/$(1).spef \
+  FLAT_TILE_SPEF=build/signoff/dpp_tile_power/parasitics/$(1).spef
+ECO_POWER_VIEWS = VIEWS_OUT=$(ECO_POWER)/views VIEWS_TILE_BUILD=$(ECO_POWER)/dpp_tile \
+  VIEWS_TOP_BUILD=$(ECO_POWER)/dpp_top VIEWS_TOP_SPEF=build/signoff/dpp_top_power/parasitics
+
+.PHONY: eco-power eco-power-source eco-power-bench signoff-tile-power signoff-top-power
+.PHONY: flat-timing-power flat-negative-power physical-check-power physical-negative-power tile-check-power
+.PHONY: scan-shift-power scan-negative-power four-state-power wells-check-power views-power views-check-power
+.PHONY: views-negative-power power-breakdown
+eco-power:
+	$(ECO_POWER_MAKE) top
+
+eco-power-source:
+	$(ECO_POWER_MAKE) source
+
+# CI judges the patched RTL on the locked benches at both levels, with the tile's coverage and mutants.
+eco-power-bench: eco-power-source
+	@status=0; \
+	signoff run signoff/dpp_tile_power.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci_tile_power || status=1; \
+	signoff run signoff/dpp_top_power.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_top_power \
+	  || status=1; \
+	test $$status -eq 0
+
+signoff-tile-power:
+	signoff run signoff/dpp_tile_power.toml -j $(THREADS) --record --out build/signoff/dpp_tile_power
+
+signoff-top-power:
+	signoff run signoff/dpp_top_power.toml -j $(THREADS) --record --out build/signoff/dpp_top_power
+
+flat-timing-power:
+	@status=0; \
+	$(call ECO_POWER_FLAT,slow_1p08V_125C) flow/checks/flat_timing.sh slow || status=1; \
+	$(call ECO_POWER_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast || status=1; \
+	test $$status -eq 0
+
+flat-negative-power:
+	$(call ECO_POWER_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast --negative
+
+physical-check-power:
+	$(ECO_POWER_CHECK) $(OPENROAD_RUN) flow/checks/physical.tcl
+
+physical-negative-power:
+	$(ECO_POWER_CHECK) flow/checks/physical_negative.sh
+
+# The floorplan and scan targets on the release's own placed tile.
+tile-check-power:
+	$(MAKE) --no-print-directory -f flow/tile/tile.mk THREADS=$(THREADS) TILE_BUILD=$(ECO_POWER)/dpp_tile check
+
+scan-shift-power: eco-power-source
+	$(ECO_POWER)/src/tests/scan/run.sh $(ECO_POWER)/dpp_top/6_final.v $(ECO_POWER)/dpp_tile/6_final.v
+
+scan-negative-power: eco-power-source
+	$(ECO_POWER)/src/tests/scan/run.sh --negative $(ECO_POWER)/dpp_top/6_final.v $(ECO_POWER)/dpp_tile/6_final.v
+
+four-state-power: eco-power-source
+	$(ECO_POWER)/src/tests/four_state/run.sh
+
+wells-check-power:
+	flow/checks/wells.sh $(ECO_POWER)/dpp_top/6_final.gds dpp_top $(ECO_POWER)/wells
+
+views-power:
+	$(MAKE) --no-print-directory $(ECO_POWER_VIEWS) views
+
+views-check-power:
+	$(MAKE) --no-print-directory $(ECO_POWER_VIEWS) views-check
+
+views-negative-power:
+	$(MAKE) --no-print-directory $(ECO_POWER_VIEWS) views-negative
+
+# The power of the release for the chip and of release 1.0.2, by class and unit, from the sign-off
+# command's power runs.
+power-breakdown:
+	@mkdir -p build/power
+	@status=0; \
+	for config in dpp_tile_metal dpp_top_metal dpp_tile_power dpp_top_power; do \
+	  python3 flow/power/breakdown.py build/signoff/$$config --title "$$config" > build/power/$$config.txt || status=1; \
+	done; \
+	test $$status -eq 0
+
 # RELEASE SUMS
 # The databases, DEFs and GDS files of the three releases against the sums of their run records,
 # the GDS with the stream's dates masked.
@@ -312,6 +403,10 @@ release-sums-negative:
 
 gds-md5-test:
 	python3 -m pytest -q -p no:cacheprovider tests/gds_md5/
+
+.PHONY: power-breakdown-test
+power-breakdown-test:
+	python3 -m pytest -q -p no:cacheprovider tests/power_breakdown/
 
 # The top's DRC with the kit's extra rules (latch-up among them), run by hand: it takes hours.
 .PHONY: top-metal-extra-drc
@@ -332,12 +427,22 @@ SIGNOFF_STEPS_1_0_1 = signoff-tile-metal signoff-top-metal flat-timing-metal fla
   physical-check-metal physical-negative-metal scan-shift-metal scan-negative-metal four-state-metal \
   wells-check-metal views-metal views-check-metal views-negative-metal release-sums release-sums-negative
 
+SIGNOFF_STEPS_1_0_2 = signoff-tile-power signoff-top-power flat-timing-power flat-negative-power \
+  physical-check-power physical-negative-power tile-check-power scan-shift-power scan-negative-power \
+  four-state-power wells-check-power views-power views-check-power views-negative-power
+
+# The releases whose steps run; SIGNOFF_RELEASES="1.0 1.0.1 1.0.2" leaves release 1.1's out of a run.
+SIGNOFF_RELEASES ?= 1.0 1.1 1.0.1 1.0.2
+SIGNOFF_STEP_COUNT = $(words $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_STEPS_$(subst .,_,$(release)))))
+
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-steps-1.0 signoff-steps-1.1 signoff-steps-1.0.1
+.PHONY: signoff-steps-1.0.2
 signoff-build:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory eco-rounding
 	$(MAKE) --no-print-directory eco-metal
+	$(MAKE) --no-print-directory eco-power
 
 signoff-tile:
 	signoff run signoff/dpp_tile.toml -j $(THREADS) --record --out build/signoff/dpp_tile
@@ -369,11 +474,18 @@ signoff-steps-1.1:
 signoff-steps-1.0.1:
 	$(call signoff_steps,1.0.1,$(SIGNOFF_STEPS_1_0_1))
 
+signoff-steps-1.0.2:
+	$(call signoff_steps,1.0.2,$(SIGNOFF_STEPS_1_0_2))
+
 signoff: signoff-build
-	@rm -f build/signoff/steps.txt
-	@$(MAKE) --no-print-directory -j 3 signoff-steps-1.0 signoff-steps-1.1 signoff-steps-1.0.1 || true
-	@cat build/signoff/steps_1.0.txt build/signoff/steps_1.1.txt build/signoff/steps_1.0.1.txt > build/signoff/steps.txt
+	@rm -f build/signoff/steps.txt $(foreach release,$(SIGNOFF_RELEASES),build/signoff/steps_$(release).txt)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_RELEASES)) $(foreach release,$(SIGNOFF_RELEASES),signoff-steps-$(release)) || true
+	@cat $(foreach release,$(SIGNOFF_RELEASES),build/signoff/steps_$(release).txt) > build/signoff/steps.txt
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory power-breakdown > build/signoff/power-breakdown.log 2>&1; then result=passed; \
+	else result=FAILED; fi; \
+	echo "power-breakdown $$result in $$(( $$(date +%s) - start )) s" | tee -a build/signoff/steps.txt
 	@echo "=== steps"; cat build/signoff/steps.txt
 	@passed=$$(grep -c ' passed in ' build/signoff/steps.txt); failed=$$(grep -c ' FAILED in ' build/signoff/steps.txt); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_0_1))
+	test $$failed -eq 0 && test $$passed -eq $$(( $(SIGNOFF_STEP_COUNT) + 1 ))

@@ -241,3 +241,52 @@ change, and each register had over 500 free sites within 20 um.
      - None. The integration notes say that release 1.1 is known by its netlist and GDS.
      - none
      - open
+
+Release 1.0.2
+=============
+
+The low-power changes of release 1.0.2 were proposed from the power breakdown of release 1.0.1 (run record r33)
+and reviewed from that proposal, the specification and the RTL, by two reviewers with no part in them, one for the
+trim bus and one for the settings and tag pipelines. The patch was drafted while the reviews ran and was changed
+after them. Items L1 to L3 are the faults that they showed. The reviews also worked through cases that showed no
+fault: in a four-state simulation of release 1.0.1's tile beside the patched tile over six seeds of 40,000 cycles,
+with single-bit and back-to-back setting changes, tag pulse trains, reset released mid-cycle and unknown settings
+and tags, no output and no copy differed. By hand, the enable's setup slack at the slow corner comes to about
+3 ns, and the enable fed back from the gated flops arrives after the gate's clock edge at the fast corner. The
+layout's sign-off timing then measures both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - L1
+     - Holding ``trim_data`` and ``trim_addr`` at zero while ``trim_wr`` is low takes 3.0 mW off each tile's power
+       run, but only because the tile bench puts a random word on the bus in every idle cycle. In the block the trim
+       loader changes the bus only during a trim load, so the chip would save nothing, and the 33 added gates would
+       hold untestable faults.
+     - high
+     - The trim bus change was dropped. The breakdown reports the tile bench's idle bus as a share of the tile's
+       power figure.
+     - run record r33
+     - closed, not built
+   * - L2
+     - Both benches apply the settings once, during reset, so a mutant of one bit of the settings comparator (for
+       example ``cfg_tail_window[5]`` stuck at 0) or a lost reset of ``tail_window`` changes no output that a run
+       sees. The default draw catches 30 of 30 and 20 of 20; seeds 3 and 4 leave one survivor each (29 of 30).
+     - low
+     - None in release 1.0.2, because the benches are locked at release 1.0.1. A run that changes each setting
+       mid-run would catch them.
+     - sign-off ``mutants`` of ``dpp_tile_power``
+     - open
+   * - L3
+     - The patch under review also held the trim bus, which the proposal for the settings and tags did not describe.
+     - low
+     - The trim bus hunk was taken out of the patch (item L1).
+     - ``eco/low_power/rtl.patch``
+     - closed

@@ -356,9 +356,10 @@ physical-check-power:
 physical-negative-power:
 	$(ECO_POWER_CHECK) flow/checks/physical_negative.sh
 
-# The floorplan and scan targets on the release's own placed tile.
+# The floorplan and scan targets on the release's own placed tile, through the release's make file,
+# which gives the tile's stages the patched sources and the core target.
 tile-check-power:
-	$(MAKE) --no-print-directory -f flow/tile/tile.mk THREADS=$(THREADS) TILE_BUILD=$(ECO_POWER)/dpp_tile check
+	$(ECO_POWER_MAKE) tile-check
 
 scan-shift-power: eco-power-source
 	$(ECO_POWER)/src/tests/scan/run.sh $(ECO_POWER)/dpp_top/6_final.v $(ECO_POWER)/dpp_tile/6_final.v

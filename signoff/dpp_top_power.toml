@@ -12,8 +12,10 @@ odb = "$eco_build/dpp_top/6_final.odb"
 gds = "$eco_build/dpp_top/6_final.gds"
 
 # FROZEN
+# The top's database is a byte copy of release 1.0.1's, and the command refuses a start that is the
+# final file itself, so the start is release 1.0.1's DEF.
 [frozen]
-start = "build/eco/metal_antenna/dpp_top/6_final.odb"
+start = "build/eco/metal_antenna/dpp_top/gds/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # POWER

@@ -166,10 +166,27 @@ read_sdc $constraints
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The settings enter the lanes' setting gates through a 73-bit comparator, against the gates' own
+# clock pins, which sit early in the tree. The block's flat timing of that path from the top's
+# setting registers missed setup by 0.028 ns at the slow corner with the port budget's 1.5 ns (run
+# record r34), so the setup repair takes the settings 0.2 ns later, and the budget is read again
+# after it.
 set hold_margin 0.05
+set_input_delay {*}[at_mean_arrival clk] -max 1.7 [get_ports cfg_*]
 repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+read_sdc $constraints
+estimate_parasitics -placement
 set cells_before_hold [llength [$block getInsts]]
+# The top delivers adc_data on its own clock, and the sized tree clocks adc_0 later than release
+# 1.0.1's did, which the port budget's minimum of 0 ns from the tile's mean arrival does not see:
+# the block's flat hold missed by 0.025 ns at the fast corner (run record r34). The hold repair
+# therefore takes the samples 0.08 ns before the mean arrival, and the budget is read again after it.
+# A margin of 0.10 ns on every path instead slowed the settings' inputs into the clock gates' enables
+# and failed the top's setup.
+set_input_delay {*}[at_mean_arrival clk] -min -0.08 [get_ports adc_data*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+read_sdc $constraints
+estimate_parasitics -placement
 
 # DETAILED PLACEMENT
 detailed_placement

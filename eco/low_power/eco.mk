@@ -69,9 +69,12 @@ $(ECO_SOURCE)/prepared: $(ECO_STAMPS)/source.sum
 TILE_MAKE = TILE_CORE_AREA=$(RELEASE_CORE_TARGET) $(MAKE) --no-print-directory -f flow/tile/tile.mk THREADS=$(THREADS) \
   TILE_BUILD=$(ECO_TILE) TILE_CORE_AREA=$(RELEASE_CORE_TARGET) VERILOG_FILES="$(abspath $(ECO_TILE_RTL_FILES))"
 
-.PHONY: tile-place
+.PHONY: tile-place tile-check
 tile-place: $(ECO_SOURCE)/prepared
 	$(TILE_MAKE) place
+
+tile-check: $(ECO_SOURCE)/prepared
+	$(TILE_MAKE) check
 
 # CLOCK TREE AND ROUTE
 # The release's stage scripts but for the clock tree, which is this release's own.

@@ -167,12 +167,12 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # The settings enter the lanes' setting gates through a 73-bit comparator, against the gates' own
-# clock pins, which sit early in the tree. The block's flat timing of that path from the top's
-# setting registers missed setup by 0.028 ns at the slow corner with the port budget's 1.5 ns (run
-# record r34), so the setup repair takes the settings 0.2 ns later, and the budget is read again
-# after it.
+# clock pins, which sit early in the tree. The top's setting registers reach the tile's pins about
+# 2.1 ns after the tile's mean clock arrival, not the budget's 1.5 ns, and the block's flat timing of
+# that path missed setup by 0.028 ns at the slow corner (run record r34). The setup repair therefore
+# takes the settings at 2.4 ns, and the budget is read again after it.
 set hold_margin 0.05
-set_input_delay {*}[at_mean_arrival clk] -max 1.7 [get_ports cfg_*]
+set_input_delay {*}[at_mean_arrival clk] -max 2.4 [get_ports cfg_*]
 repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
 read_sdc $constraints
 estimate_parasitics -placement

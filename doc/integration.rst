@@ -361,6 +361,28 @@ all six configurations of the three releases). For the chip:
 build/eco/metal_antenna/views/, with the same files and checks as release 1.0's in build/views/.
 
 
+Release 1.0.2
+=============
+
+Release 1.0.2 is a low-power implementation of release 1.0.1 that drops into the same place in the chip. Each lane
+clocks its copies of the top's settings and its ``valid`` and ``line`` tag pipelines only when an input differs
+from the copy, and the tile's clock tree is rebuilt with its buffers sized to their loads and activity. The tile is
+built again from synthesis on release 1.0.1's outline and pins; the top's layout is release 1.0.1's. For the chip:
+
+- Nothing changes at the pins or in function. The tile's LEF equals release 1.0.1's, the top's database and netlist
+  are release 1.0.1's, and the locked benches pass on the patched RTL bit for bit (design review, items L1 to L3).
+- Block power at typical falls from 178.3 mW to 158.9 mW (run r34), which the sign-off configuration holds to at
+  most 160.0 mW; each tile's own run falls from 41.5 to 36.6 mW. Static IR drop falls from 0.61% to 0.54% at the
+  top and from 0.13% to 0.11% in the tile.
+- The tile's GDS, netlist, SPEF and Liberty are new, and so are the block's GDS, SPEF and Liberty, which carry the
+  new tile. The tile's clock insertion delay rises from 1.72 ns to 1.90 ns at the slow corner (the sign-off
+  command's mean register latency), which the block's Liberty and the flat timing include: the block's flat skew at
+  the slow corner is 0.683 ns of its 0.7 ns (0.675 ns in release 1.0.1).
+- Software cannot tell release 1.0.2 from release 1.0.1: the ID register is the same.
+
+``make signoff`` builds release 1.0.2 after release 1.0.1, in build/eco/low_power/, and writes its views into
+build/eco/low_power/views/.
+
 Estimates and what was not checked
 ==================================
 

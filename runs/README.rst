@@ -333,6 +333,28 @@ diagnosis and what followed.
      - 0 (router); deck passes
      - 0 cells changed in release 1.0.1; 1 and 3 nets rerouted
      - SIGNOFF PASS at all six configurations; 44 of 44 steps in 157 minutes; release sums 17 of 17
+   * - r33
+     - both
+     - power breakdown of release 1.0.1; clock tree trials at the tile's placement
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 178.3 mW: tile clock tree 10.8 of 41.5 mW, 493 ungated buf_8; trials save up to 5.7 mW a tile but leave the
+       utilization window beyond about 2 mW
+   * - r34
+     - both
+     - release 1.0.2 built and signed off in the working tree (f640bbd), four builds of the tile
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.033 (fast, tile); flat +0.037
+     - 0
+     - 0 (router); DRC, strict deck and the kit's full tile DRC clean
+     - tile 26,040 placed, 57.27%
+     - SIGNOFF PASS dpp_tile_power and dpp_top_power; block 158.93 mW (goal 160.0); builds 1 to 3 missed flat hold,
+       top setup and flat setup between the levels
    * - r05
      - both
      - RTL benches and mutants
@@ -350,5 +372,6 @@ r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_
 r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
 r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
 r24_strict_antenna.rst, r25_top_one_run.rst, r26_make_signoff.rst, r27_eco_rounding.rst, r28_make_signoff.rst,
-r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst and r32_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst, r32_make_signoff.rst, r33_power_breakdown.rst and
+r34_power_release.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -25,6 +25,19 @@ dpp_tile_metal,setup_slack_ns,0.509087
 dpp_tile_metal,synth_cells,21125
 dpp_tile_metal,timed_endpoints,43839
 dpp_tile_metal,wire_length_um,1.21625e+06
+dpp_tile_power,cell_area_um2,523465
+dpp_tile_power,core_area_um2,913955
+dpp_tile_power,die_area_um2,955367
+dpp_tile_power,excepted_endpoints,105
+dpp_tile_power,exceptions,5
+dpp_tile_power,hold_slack_ns,0.032862
+dpp_tile_power,max_delays_ns,1.5
+dpp_tile_power,period_ns,7.142
+dpp_tile_power,power_mw,36.6268
+dpp_tile_power,setup_slack_ns,0.454556
+dpp_tile_power,synth_cells,21452
+dpp_tile_power,timed_endpoints,43851
+dpp_tile_power,wire_length_um,1.2317e+06
 dpp_tile_rounding,cell_area_um2,524989
 dpp_tile_rounding,core_area_um2,913955
 dpp_tile_rounding,die_area_um2,955367
@@ -66,6 +79,20 @@ dpp_top_metal,setup_slack_ns,0.120857
 dpp_top_metal,synth_cells,7768
 dpp_top_metal,timed_endpoints,19692
 dpp_top_metal,wire_length_um,2.40123e+06
+dpp_top_power,bench_words_per_ready_cycle,1
+dpp_top_power,cell_area_um2,334428
+dpp_top_power,core_area_um2,5.81986e+06
+dpp_top_power,die_area_um2,5.84986e+06
+dpp_top_power,excepted_endpoints,1576
+dpp_top_power,exceptions,8
+dpp_top_power,hold_slack_ns,0.041902
+dpp_top_power,max_delays_ns,7.142
+dpp_top_power,period_ns,7.142
+dpp_top_power,power_mw,158.935
+dpp_top_power,setup_slack_ns,0.120857
+dpp_top_power,synth_cells,7768
+dpp_top_power,timed_endpoints,19692
+dpp_top_power,wire_length_um,2.40123e+06
 dpp_top_rounding,bench_words_per_ready_cycle,1
 dpp_top_rounding,cell_area_um2,334428
 dpp_top_rounding,core_area_um2,5.81986e+06

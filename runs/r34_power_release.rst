@@ -31,7 +31,9 @@ budgets count from its own mean clock arrival, which the sized tree moves.
      FAIL  hold slack of the block -0.025 ns (adc_data[38] -> u_tile1/g_lane[1].u_lane.adc_0[2]$_DFF_P_/D)   fast
 
   The sized tree clocks the tile's registers about 0.18 ns later at the slow corner (mean 1.90 ns against 1.72 ns)
-  and 0.06 ns later at the fast one, and the top delivers ``adc_data`` at the time that its own clock sets.
+  and 0.06 ns later at the fast one, and the top delivers ``adc_data`` at the time that its own clock sets. Build
+  1's figures, clock tree report and breakdowns are runs/r34/first_figures.txt, tile_first_cts.txt,
+  tile_first_breakdown.txt and top_first_breakdown.txt.
 - Build 2, the hold repair to 0.10 ns everywhere (a trial at 0.12 ns added 580 hold buffers, 9,471 um2, and went
   over the tile's 58% bound before routing): the tile signed off, but the top's setup failed by 0.176 ns from
   ``u_regs.u_gate_thr_low.value[2]`` into ``u_tile0/cfg_gate_thr[2]``, since the hold buffers on the settings'
@@ -125,9 +127,10 @@ lowered to 5, the highest ratio of any gate is 190.8 in the tile and 194.9 at th
 The kit's DRC with every rule, by hand (``run_drc.py --mp=3 --no_density``, its 37 tables and its maximal rule set
 with the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1), on the tile's own GDS of both releases: no error in
 any part (runs/r34/tile_drc_1.0.1.txt, tile_drc_1.0.2.txt, with each part's time). The maximal set, the longest
-part, took 2,869 s on release 1.0.1's tile and @DRC_MAX@ s on release 1.0.2's; each whole run took about 48 to 51
-minutes. Note that the sign-off command's own DRC of the tile runs these rules too (its parts extra0 to extra5, LU
-rules in extra1 to extra4), in every tile run, on the tile's own GDS, and has found nothing in any of them.
+part, took 2,869 s on release 1.0.1's tile and 2,844 s on release 1.0.2's; each whole run took about 48 minutes
+(release 1.0.2's GDS md5 43c8fa57f248525846d4cd4c62c34f8e, build 4's). Note that the sign-off command's own DRC of
+the tile runs these rules too (its parts extra0 to extra5, LU rules in extra1 to extra4), in every tile run, on the
+tile's own GDS, and has found nothing in any of them.
 
 md5 sums (reports/md5.txt of each level)::
 

@@ -76,7 +76,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-rounding-bench eco-metal-lock \
+CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-metal-lock \
   eco-power-bench power-breakdown-test tile-place tile-early tile-check
 
 ci:
@@ -138,89 +138,6 @@ wells-negative:
 
 # VIEWS
 -include flow/views/views.mk
-
-# RELEASE 1.1 ECO
-# The rounded baseline as an ECO on release 1.0's routed databases (eco/baseline_rounding). The
-# patched sources, the ECO's layout and its views lie under build/eco/baseline_rounding; the
-# project checks run there with the same scripts.
-ECO_ROUNDING = build/eco/baseline_rounding
-ECO_ROUNDING_MAKE = $(MAKE) --no-print-directory -f eco/baseline_rounding/eco.mk THREADS=$(THREADS) \
-  TOP_THREADS=$(or $(TOP_THREADS),$(THREADS))
-ECO_ROUNDING_CHECK = PHYSICAL_TILE_DATABASE=$(ECO_ROUNDING)/dpp_tile/6_final.odb \
-  PHYSICAL_TILE_LEF=$(ECO_ROUNDING)/dpp_tile/views/dpp_tile.lef PHYSICAL_TOP_DATABASE=$(ECO_ROUNDING)/dpp_top/6_final.odb
-ECO_ROUNDING_FLAT = FLAT_OUT=$(ECO_ROUNDING)/flat FLAT_TOP_NETLIST=$(ECO_ROUNDING)/dpp_top/6_final.v \
-  FLAT_TILE_NETLIST=$(ECO_ROUNDING)/dpp_tile/6_final.v \
-  FLAT_TOP_SPEF=build/signoff/dpp_top_rounding/parasitics/$(1).spef \
-  FLAT_TILE_SPEF=build/signoff/dpp_tile_rounding/parasitics/$(1).spef
-ECO_ROUNDING_VIEWS = VIEWS_OUT=$(ECO_ROUNDING)/views VIEWS_TILE_BUILD=$(ECO_ROUNDING)/dpp_tile \
-  VIEWS_TOP_BUILD=$(ECO_ROUNDING)/dpp_top VIEWS_TOP_SPEF=build/signoff/dpp_top_rounding/parasitics
-
-.PHONY: eco-rounding-source eco-rounding eco-rounding-bench signoff-tile-rounding signoff-top-rounding
-.PHONY: flat-timing-rounding flat-negative-rounding physical-check-rounding physical-negative-rounding
-.PHONY: scan-shift-rounding scan-negative-rounding four-state-rounding wells-check-rounding
-.PHONY: views-rounding views-check-rounding views-negative-rounding
-eco-rounding-source:
-	$(ECO_ROUNDING_MAKE) source
-
-eco-rounding:
-	$(ECO_ROUNDING_MAKE) top
-
-# CI judges the patched model, sources and benches at both levels.
-eco-rounding-bench: eco-rounding-source
-	@status=0; \
-	python3 -m pytest -q -p no:cacheprovider $(ECO_ROUNDING)/src/model/ || status=1; \
-	signoff run signoff/dpp_tile_rounding.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_ci_tile_rounding || status=1; \
-	signoff run signoff/dpp_top_rounding.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_ci_top_rounding || status=1; \
-	test $$status -eq 0
-
-signoff-tile-rounding:
-	signoff run signoff/dpp_tile_rounding.toml -j $(THREADS) --record --out build/signoff/dpp_tile_rounding
-
-signoff-top-rounding:
-	signoff run signoff/dpp_top_rounding.toml -j $(THREADS) --record --out build/signoff/dpp_top_rounding
-
-flat-timing-rounding:
-	@status=0; \
-	$(call ECO_ROUNDING_FLAT,slow_1p08V_125C) flow/checks/flat_timing.sh slow || status=1; \
-	$(call ECO_ROUNDING_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast || status=1; \
-	test $$status -eq 0
-
-flat-negative-rounding:
-	$(call ECO_ROUNDING_FLAT,fast_1p32V_m40C) flow/checks/flat_timing.sh fast --negative
-
-physical-check-rounding:
-	$(ECO_ROUNDING_CHECK) $(OPENROAD_RUN) flow/checks/physical.tcl
-
-physical-negative-rounding:
-	$(ECO_ROUNDING_CHECK) flow/checks/physical_negative.sh
-
-# The floorplan and scan target check reads the placed database, which the ECO does not have: it
-# starts from release 1.0's routed tile, whose placement, pins and outline the frozen check holds.
-# On the ECO layout, the physical check measures utilization and the scan simulation traces the chains.
-
-# The patched copy's own scripts, so that their outputs stay in its folder.
-scan-shift-rounding:
-	$(ECO_ROUNDING)/src/tests/scan/run.sh $(ECO_ROUNDING)/dpp_top/6_final.v $(ECO_ROUNDING)/dpp_tile/6_final.v
-
-scan-negative-rounding:
-	$(ECO_ROUNDING)/src/tests/scan/run.sh --negative $(ECO_ROUNDING)/dpp_top/6_final.v $(ECO_ROUNDING)/dpp_tile/6_final.v
-
-four-state-rounding:
-	$(ECO_ROUNDING)/src/tests/four_state/run.sh
-
-wells-check-rounding:
-	flow/checks/wells.sh $(ECO_ROUNDING)/dpp_top/6_final.gds dpp_top $(ECO_ROUNDING)/wells
-
-views-rounding:
-	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views
-
-views-check-rounding:
-	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views-check
-
-views-negative-rounding:
-	$(MAKE) --no-print-directory $(ECO_ROUNDING_VIEWS) views-negative
 
 # RELEASE 1.0.1 ECO
 # The strict antenna deck's gates repaired in metal on release 1.0's routed databases
@@ -393,8 +310,8 @@ power-breakdown:
 	test $$status -eq 0
 
 # RELEASE SUMS
-# The databases, DEFs and GDS files of the three releases against the sums of their run records,
-# the GDS with the stream's dates masked.
+# The databases, DEFs and GDS files of the releases in flow/checks/release_sums.txt against the sums
+# of their run records, the GDS with the stream's dates masked.
 .PHONY: release-sums release-sums-negative gds-md5-test
 release-sums:
 	flow/checks/release_sums.sh
@@ -415,15 +332,12 @@ top-metal-extra-drc:
 	signoff run signoff/dpp_top_metal_extra_drc.toml -j $(THREADS) --only drc --out build/signoff/dpp_top_metal_extra_drc
 
 # SIGN-OFF
-# Builds both levels to GDS and the ECO on them, then runs the sign-off command on each
-# configuration and every project check. Every step runs even after a failure, and the summary
+# Builds both levels to GDS and releases 1.0.1 and 1.0.2 from them, then runs the sign-off command
+# on each configuration and every project check. Every step runs even after a failure, and the summary
 # lists them all.
 SIGNOFF_STEPS_1_0 = signoff-tile signoff-top flat-timing flat-negative physical-check physical-negative \
   scan-shift scan-negative four-state tile-check top-check wells-check wells-negative views views-check \
   views-negative
-SIGNOFF_STEPS_1_1 = signoff-tile-rounding signoff-top-rounding flat-timing-rounding flat-negative-rounding \
-  physical-check-rounding physical-negative-rounding scan-shift-rounding scan-negative-rounding \
-  four-state-rounding wells-check-rounding views-rounding views-check-rounding views-negative-rounding
 SIGNOFF_STEPS_1_0_1 = signoff-tile-metal signoff-top-metal flat-timing-metal flat-negative-metal \
   physical-check-metal physical-negative-metal scan-shift-metal scan-negative-metal four-state-metal \
   wells-check-metal views-metal views-check-metal views-negative-metal release-sums release-sums-negative
@@ -432,16 +346,15 @@ SIGNOFF_STEPS_1_0_2 = signoff-tile-power signoff-top-power flat-timing-power fla
   physical-check-power physical-negative-power tile-check-power scan-shift-power scan-negative-power \
   four-state-power wells-check-power views-power views-check-power views-negative-power
 
-# The releases whose steps run; SIGNOFF_RELEASES="1.0 1.0.1 1.0.2" leaves release 1.1's out of a run.
-SIGNOFF_RELEASES ?= 1.0 1.1 1.0.1 1.0.2
+# The releases whose steps run; SIGNOFF_RELEASES="1.0 1.0.1" leaves release 1.0.2's out of a run.
+SIGNOFF_RELEASES ?= 1.0 1.0.1 1.0.2
 SIGNOFF_STEP_COUNT = $(words $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_STEPS_$(subst .,_,$(release)))))
 
-.PHONY: signoff signoff-build signoff-tile signoff-top signoff-steps-1.0 signoff-steps-1.1 signoff-steps-1.0.1
+.PHONY: signoff signoff-build signoff-tile signoff-top signoff-steps-1.0 signoff-steps-1.0.1
 .PHONY: signoff-steps-1.0.2
 signoff-build:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-rounding
 	$(MAKE) --no-print-directory eco-metal
 	$(MAKE) --no-print-directory eco-power
 
@@ -468,9 +381,6 @@ endef
 
 signoff-steps-1.0:
 	$(call signoff_steps,1.0,$(SIGNOFF_STEPS_1_0))
-
-signoff-steps-1.1:
-	$(call signoff_steps,1.1,$(SIGNOFF_STEPS_1_1))
 
 signoff-steps-1.0.1:
 	$(call signoff_steps,1.0.1,$(SIGNOFF_STEPS_1_0_1))

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Compares the built databases, DEFs and GDS files of releases 1.0, 1.1 and 1.0.1 with the sums in
+# Compares the built databases, DEFs and GDS files of the releases with the sums in
 # flow/checks/release_sums.txt. A missing file, an unknown kind or an unread line fails.
 #
 #   flow/checks/release_sums.sh              every listed sum must match

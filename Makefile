@@ -61,6 +61,15 @@ hits-bench-negative:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/
 
+# The subtracted baseline where B[7:0] = 128: the bench passes on the RTL and fails on a copy that
+# rounds it half up.
+.PHONY: baseline-floor
+baseline-floor:
+	@status=0; \
+	tests/baseline_floor/run.sh || status=1; \
+	tests/baseline_floor/run.sh --negative || status=1; \
+	test $$status -eq 0
+
 .PHONY: four-state
 four-state:
 	tests/four_state/run.sh
@@ -76,7 +85,7 @@ top-ci-fragment:
 
 # CI
 # Every step runs even after a failure, so one run shows them all; each step's time is kept.
-CI_STEPS = model-test gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-metal-lock \
+CI_STEPS = model-test baseline-floor gds-md5-test four-state tile-bench hits-bench-negative top-ci-fragment eco-metal-lock \
   eco-power-bench power-breakdown-test tile-place tile-early tile-check
 
 ci:

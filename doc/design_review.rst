@@ -174,14 +174,11 @@ reports show the item covered, and says where no run covers it.
      - top ``drops``
      - passes (runs r05, r14)
 
-Release 1.1
-===========
+Baseline rounding
+=================
 
-The rounded baseline of release 1.1 was reviewed before its patches were written, from the specification and
-release 1.0's routed tile, by a reviewer with no part in the change. Items E1 to E7 are the faults that it showed.
-The review also worked through cases that showed no fault: ``B`` stays within -524,288 to 524,032, so ``b`` and
-``y1`` keep their widths, every y1_4 register had over 2.5 ns of setup slack and 0.23 ns of hold slack before the
-change, and each register had over 500 free sites within 20 um.
+A subtracted baseline rounded half up, ``b = (B + 128) >>> 8``, was reviewed as a change to release 1.0. Item E1
+is the fault that keeps it out of the design. The review's other items concerned only that change.
 
 .. list-table::
    :header-rows: 1
@@ -195,52 +192,13 @@ change, and each register had over 500 free sites within 20 um.
      - state
    * - E1
      - The customer's requirements let only the Wiener output round, and every other value truncates. A rounded
-       ``b`` departs from that rule.
+       ``b`` departs from that rule. With ``x`` = 7 from reset and BASE_SHIFT 1, ``B`` = 896 at sample 8 gives
+       ``y1`` = 3 instead of 4, and a peak on a bin edge is counted in the next bin.
      - high
-     - None in the design. The specification states the departure, and release 1.0 keeps the floor and stays the
-       release that meets the requirements until the customer changes that rule.
-     - none
-     - open
-   * - E2
-     - Written as a 20-bit sum, ``B + 128`` wraps at ``B`` = 0x7FF80 (x = 1506 then gives y1 = 0x0DE2 against the
-       ECO's 0x1DE2). The state is unreachable, but equivalence proofs start from free register states.
-     - medium
-     - The RTL forms the sum in 21 bits, which the ECO netlist equals at every state.
-     - sign-off ``equiv`` and ``rtl`` of dpp_tile_rounding
-     - passes (runs r27, r28)
-   * - E3
-     - Two model unit tests hard-code the floor, so the model tests fail on the patched model.
-     - medium
-     - The ECO's test patch updates them and adds tests of the rounding at the limits.
-     - model tests of the patched copy, in CI
-     - passes (runs r27, r28)
-   * - E4
-     - The model's studies compute ``b`` with a floor of their own, so their figures stay those of release 1.0.
-     - low
-     - The studies call the model's baseline. The specification's study figures give both releases.
-     - the model's studies
-     - passes (runs r27, r28)
-   * - E5
-     - For the same input, peaks, bins, pile-up counts and learned values move (converge strip 1 ends at pole 15408
-       instead of 15456). No case reached ``y1`` near -4095 or 4095 with ``B[7]`` set.
-     - medium
-     - The vectors are generated from the patched model. A new tile run covers the half cases, the ends of the range
-       and the pole near 1, each failing on release 1.0's RTL.
-     - tile ``rounding``, ``arith``, ``strobe``, ``converge``; top ``workload``, ``drops``, ``align``
-     - passes (runs r27, r28)
-   * - E6
-     - A frozen table that keeps ``logic`` or ``netlist`` fails on any functional change.
-     - low
-     - The tile's ECO keeps ports, pins, pin order, outline, clock tree and placement. The top keeps everything.
-     - sign-off ``frozen`` of both ECO configurations
-     - passes (runs r27, r28)
-   * - E7
-     - The ID register reads 0x44505031 in both releases, and the frozen top cannot change it, so software cannot
-       tell release 1.1 from release 1.0.
-     - low
-     - None. The integration notes say that release 1.1 is known by its netlist and GDS.
-     - none
-     - open
+     - Every configuration that is built subtracts ``b = B >>> 8``.
+     - ``make baseline-floor`` (``B[7:0]`` = 128 at both signs, and a rounding copy that must fail); the tile and
+       top benches on the rounding RTL
+     - passes in CI; the tile and top benches fail on the rounding RTL (run r35)
 
 Release 1.0.2
 =============

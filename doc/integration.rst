@@ -257,10 +257,10 @@ antenna deck on the merged GDS, which sees the whole net.
 
 The kit's stricter antenna deck, in which diodes no longer excuse a net, finds four gates of release 1.0's block over
 200 (run r24): two inputs of the trim SRAM (``A_BIST_BM[12]`` at 204.9 and ``A_BIST_BM[9]`` at 204.6), one
-``sg13g2_a21oi_2`` of the top at 201.1 and one scan flop in each tile at 200.3. Release 1.1 has the same four (run
-r28). Release 1.0.1 reroutes the four nets in metal, and the deck finds no gate at or over 200 in its layout (run
-r29, section Release 1.0.1). Every such net lies wholly inside the block, so the chip's routing cannot change it. The
-deck runs by hand, outside ``make signoff``.
+``sg13g2_a21oi_2`` of the top at 201.1 and one scan flop in each tile at 200.3. Release 1.0.1 reroutes the four
+nets in metal, and the deck finds no gate at or over 200 in its layout (run r29, section Release 1.0.1). Every such
+net lies wholly inside the block, so the chip's routing cannot change it. The deck runs by hand, outside ``make
+signoff``.
 
 
 Hand-off views
@@ -308,40 +308,13 @@ the chip must treat the AXI paths as two-cycle paths qualified by ``axi_phase``.
 clock pins as reference pins, so they serve with the netlist and SPEF, not with the Liberty model.
 
 
-Release 1.1
-===========
-
-Release 1.1 changes one rule of the lane arithmetic: each lane subtracts its baseline rounded half up,
-``b = (B + 128) >>> 8``, instead of floored (specification, section Baseline). Note that the customer's requirements
-let only the Wiener output round, so release 1.1 can replace release 1.0 in the chip only once the customer has
-changed that rule. For the same input, release 1.1 gives different peaks, bins, pile-up counts and learned values.
-
-The change was made as an ECO on release 1.0's routed tile, and the top is release 1.0's routed top with the new
-tile. For the chip:
-
-- Nothing changes at the pins. Both LEFs, the pin order files and the top's netlist, placement and wiring are release
-  1.0's, and the tile's outline, pins, clock tree and every start cell's place are unchanged.
-- The tile's GDS, netlist and SPEF change inside the tile (50 cells added, no cell removed or moved). The block's
-  GDS holds the new tile, and the block's netlist, SPEF and SDC are release 1.0's but for their header lines.
-- The tile's SDC files name other internal registers as reference pins, because the register nearest the mean clock
-  arrival moved. The budgets are the same.
-- The Liberty of both levels is written again from the new extraction. The changed path runs between registers
-  inside the tile, and the views check holds both levels' Liberty to flat timing of the ECO layout within 0.014 ns
-  (run r28, the same largest differences as release 1.0's).
-- Software cannot tell the releases apart: the ID register reads 0x44505031 in both, since the frozen top cannot
-  change it. Release 1.1 is known by its netlist and GDS.
-
-``make signoff`` builds release 1.0 and then the ECO. The ECO's views are written into
-build/eco/baseline_rounding/views/, with the same files and checks as release 1.0's in build/views/.
-
-
 Release 1.0.1
 =============
 
 Release 1.0.1 is release 1.0 with four nets rerouted in metal, so that the kit's stricter antenna deck finds no gate
 at or over 200. Its function, netlist, cells and their places, pins and outline are release 1.0's. It is the
 release for the chip, signed off by run r31 (``make signoff`` in a clean clone of commit 156211b, ``SIGNOFF PASS`` at
-all six configurations of the three releases). For the chip:
+every configuration). For the chip:
 
 - Nothing changes at the pins or in function. Both LEFs, both netlists and the pin order files are release 1.0's
   but for the lines that name their source (runs r29 and r31; run r31's views equal run r29's but for the dates in
@@ -357,7 +330,7 @@ all six configurations of the three releases). For the chip:
   mean clock arrival moved. The budgets are the same.
 - Software cannot tell release 1.0 and release 1.0.1 apart: the ID register is the same.
 
-``make signoff`` builds release 1.0, then releases 1.1 and 1.0.1 on it. The views of release 1.0.1 are written into
+``make signoff`` builds release 1.0, then releases 1.0.1 and 1.0.2 on it. The views of release 1.0.1 are written into
 build/eco/metal_antenna/views/, with the same files and checks as release 1.0's in build/views/.
 
 

@@ -2,11 +2,14 @@
 Release notes
 =============
 
-Svishtov-DPP has had four releases. Release 1.0 is the design as first signed off. Release 1.1 rounds the baseline
-and waits for a change of the customer's rules (design review, item E1). Release 1.0.1 repairs four antenna gates in
-metal and is the release that the chip takes. Release 1.0.2 is the low-power implementation of release 1.0.1 (its
-own section below). Every release stays buildable exactly, and ``make release-sums`` holds the files of releases
-1.0, 1.1 and 1.0.1 to the sums of their run records.
+Svishtov-DPP has three releases. Release 1.0 is the design as first signed off. Release 1.0.1 repairs four antenna
+gates in metal and is the release that the chip takes. Release 1.0.2 is the low-power implementation of release
+1.0.1 (its own section below). Each subtracts the baseline truncated, ``b = B >>> 8`` (specification, section
+Baseline). Every release stays buildable exactly, and ``make release-sums`` holds the files of releases 1.0 and 1.0.1
+to the sums of their run records.
+
+A rounded baseline, which the customer's requirements do not allow (design review, item E1), is not built. Its ECO
+scripts and patches stay in eco/baseline_rounding/ and run at commit ca544ba.
 
 Release 1.0
 ===========
@@ -110,87 +113,21 @@ derates, unless a row says flat.
      - ``SIGNOFF PASS dpp_tile: 27 passed``; ``SIGNOFF PASS dpp_top: 29 passed``
      - r26
 
-Release 1.1
-===========
-
-**Release 1.1 is commit ca544ba**, signed off by run r28: ``make THREADS=8 TOP_THREADS=8 signoff`` in a clean clone
-of that commit rebuilt release 1.0 with its md5 sums, made the ECO and passed all 29 steps, with ``SIGNOFF PASS`` at
-``dpp_tile``, ``dpp_top``, ``dpp_tile_rounding`` and ``dpp_top_rounding``. Release 1.1 subtracts the baseline rounded
-half up (specification, section Baseline), made as an ECO on release 1.0's routed tile: 50 cells added, none removed
-or moved, and nothing changed at the pins or in the top's own layout. Note that the customer's requirements let only
-the Wiener output round, so release 1.1 can replace release 1.0 in the chip only once the customer has changed that
-rule (design review, item E1). Release 1.0 stays buildable exactly: its RTL, scripts and make targets are unchanged,
-and the ECO's RTL and test changes are patches in eco/baseline_rounding/ that make applies to a copy under build/.
-The open items are listed below.
-
-
-Release 1.1 is held to the same limits by its own sign-off configurations (signoff/dpp_tile_rounding.toml and
-signoff/dpp_top_rounding.toml), which add the ECO's own goals. Its figures, from run r28:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 20 32 16
-
-   * - target
-     - limit
-     - measured
-     - run
-   * - tile cells added, removed, moved (goal)
-     - at most 200, 200, 0
-     - 50, 0, 0
-     - r28
-   * - tile nets rerouted (goal)
-     - at most 1,000
-     - 453
-     - r28
-   * - top cells added, removed, moved (goal)
-     - 0, 0, 0
-     - 0, 0, 0; no change on any layer
-     - r28
-   * - tile setup at slow, hold at fast, every mode
-     - 0 ns
-     - +0.509 ns, +0.067 ns
-     - r28
-   * - y1_4 setup at slow, hold at fast, before and after
-     - 0 ns
-     - setup 2.584 to 1.703 ns (lane 0), 2.927 to 1.701 ns (lane 1); hold 0.228 to 0.243 ns, 0.247 to 0.239 ns
-     - r28
-   * - top setup at slow, hold at fast, every mode
-     - 0 ns
-     - +0.121 ns, +0.024 ns
-     - r28
-   * - flat timing of the block, both corners
-     - setup and hold met
-     - setup +0.121 ns at slow, hold +0.030 ns at fast; insertion 4.037 and 1.724 ns, skew 0.675 and 0.308 ns; feedthrough and exchange paths pass
-     - r28
-   * - hand-off views against flat timing
-     - within 50 ps
-     - largest difference 0.003 ns at the top, 0.014 ns at the tile (both at slow)
-     - r28
-   * - antenna, strict deck of the kit's notes
-     - 200, up to 220 at a memory pin
-     - the same four gates as release 1.0, none new
-     - r28 (by hand)
-   * - SIGNOFF PASS at every configuration
-     -
-     - ``SIGNOFF PASS dpp_tile_rounding: 29 passed``; ``SIGNOFF PASS dpp_top_rounding: 31 passed``
-     - r28
-
 Release 1.0.1
 =============
 
 
 **Release 1.0.1 is commit 156211b, the release for the chip**, signed off by run r31: ``make THREADS=8
-TOP_THREADS=8 signoff`` in a clean clone of that commit rebuilt releases 1.0 and 1.1 with their sums, made release
-1.0.1's ECO and passed all 42 steps in 158 minutes, with ``SIGNOFF PASS`` at all six configurations (``dpp_tile``,
-``dpp_top``, ``dpp_tile_rounding``, ``dpp_top_rounding``, ``dpp_tile_metal``, ``dpp_top_metal``). Release 1.0.1 is
+TOP_THREADS=8 signoff`` in a clean clone of that commit rebuilt release 1.0 with its sums, made release 1.0.1's ECO
+and passed all 42 steps in 158 minutes, with ``SIGNOFF PASS`` at every configuration, ``dpp_tile_metal`` and
+``dpp_top_metal`` among them. Release 1.0.1 is
 release 1.0 with four nets rerouted in metal alone (eco/metal_antenna/), one in the tile and three at the top, so
 that the kit's stricter antenna deck finds no gate at or over 200 (run r29, by hand). No cell, pin, port or function
 changes. Later commits change no RTL, flow script or release configuration. Run r32, ``make signoff`` in a clean
 clone of commit e379e96, repeated run r31 with the release sums as two more steps: all 44 steps passed in 157
-minutes, with ``SIGNOFF PASS`` at all six configurations. The later commits add the release sums step; two negative tests in the tile hits bench, which the tile configurations
-run but do not list (the bench, coverage and mutants groups of ``dpp_tile`` and ``dpp_tile_rounding`` pass with
-them in CI, and those of ``dpp_tile_metal`` by hand at commit e379e96); a patience of 5 in the configuration of
+minutes, with ``SIGNOFF PASS`` at every configuration. The later commits add the release sums step; two negative
+tests in the tile hits bench, which the tile configurations run but do not list (the bench, coverage and mutants
+groups of ``dpp_tile`` pass with them in CI, and those of ``dpp_tile_metal`` by hand at commit e379e96); a patience of 5 in the configuration of
 the extra DRC rules, which runs by hand; and records.
 
 Release 1.0.1 is held to the same limits by its own sign-off configurations (signoff/dpp_tile_metal.toml and
@@ -254,11 +191,10 @@ row names run r29:
 Hand-off views
 ==============
 
-build/eco/baseline_rounding/views/ and release 1.0.1's in build/eco/metal_antenna/views/, with the same files. Between
-release 1.0 and release 1.1, in run r28, only the tile's GDS, netlist, SPEF, Liberty and SDC (whose reference pins
-moved) and the block's GDS and Liberty differ. Between release 1.0 and release 1.0.1, in run r29, the LEFs and
-netlists are the same, and the GDS, SPEF and Liberty of both levels and the block's SDC (its ``axi_clk`` reference
-pin) differ (integration notes, sections Release 1.1 and Release 1.0.1).
+``make views`` writes release 1.0's views into build/views/, release 1.0.1's into build/eco/metal_antenna/views/ and
+release 1.0.2's into build/eco/low_power/views/, with the same files. Between release 1.0 and release 1.0.1, in run
+r29, the LEFs and netlists are the same, and the GDS, SPEF and Liberty of both levels and the block's SDC (its
+``axi_clk`` reference pin) differ (integration notes, section Release 1.0.1).
 
 Release 1.0.2
 =============

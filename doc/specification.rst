@@ -211,13 +211,8 @@ Lane arithmetic
 ===============
 
 Every rule here is per strip, and ``n`` is the strip's sample index in the run. Every intermediate value truncates
-(floor, an arithmetic shift right), with two exceptions that round half up: the Wiener output, and from release 1.1
-the subtracted baseline ``b`` (section Baseline). Only the Wiener output, the pole and the counters saturate. The
-reference model in Python computes every stage bit-exactly from these rules.
-
-Note that the customer's requirements, in their list of what each tile does, let only the Wiener output round. Release 1.0
-keeps that rule. Release 1.1 rounds ``b`` as well, so it must not replace release 1.0 in the chip until the customer
-has changed that requirement.
+(floor, an arithmetic shift right). Only the Wiener output rounds, and only the Wiener output, the pole and the
+counters saturate. The reference model in Python computes every stage bit-exactly from these rules.
 
 A strip's baseline and pole recursions (read the state, multiply, subtract, update) complete within its four-cycle
 slot, so each sample uses the state left by the strip's previous sample. No multicycle path is used for them.
@@ -231,21 +226,15 @@ Baseline
 --------
 
 The baseline state ``B`` is signed 20 bits in Q11.8 (12 integer and 8 fraction bits) and resets to 0. The unit
-subtracts it from the sample, rounded half up to an integer::
+subtracts its integer part from the sample, truncated like every value but the Wiener output::
 
-    b     = (B + 128) >>> 8              signed 12 bits, -2048 to 2047
+    b     = B >>> 8                      signed 12 bits, -2048 to 2047
     y1[n] = x[n] - b                     signed 13 bits, -4095 to 4095
 
-This is the rule of release 1.1. Release 1.0 subtracts the integer part, ``b = B >>> 8``, with the same ranges.
-
-The ranges follow from the range that ``B`` can reach. Each update moves ``B`` toward ``xd <<< 8`` and never past it
-(the step is a floor of part of the difference), and ``B`` starts at 0, so ``B`` stays within -524,288 to 524,032
-(``-2048 * 256`` to ``2047 * 256``), and both ends are reached with BASE_SHIFT 0. ``B + 128`` then lies within
--524,160 to 524,160 and fits 20 bits, and ``b`` lies within -2048 to 2047 (``b = 2048`` would need ``B`` of at least
-524,160). Half values round toward plus infinity (``B`` = 896 gives 4, ``B`` = -384 gives -1). With ``x`` at -2048 or
-2047, ``y1`` stays within -4095 to 4095 as in release 1.0, so ``y1prev``, the pole product, ``y2`` and the shaping
-filter's input keep their widths and ranges (section Tail filter and LMS). The RTL forms ``B + 128`` in 21 bits, so
-that no state of the pipeline register wraps, which keeps the equivalence proof free of reachability.
+Each update moves ``B`` toward ``xd <<< 8`` and never past it (the step is a floor of part of the difference), and
+``B`` starts at 0, so ``B`` stays within -524,288 to 524,032 (``-2048 * 256`` to ``2047 * 256``). Both ends are
+reached with BASE_SHIFT 0. A fraction of one half truncates like any other (``B`` = 896 gives 3, ``B`` = -896 gives
+-4).
 
 The update averages the raw sample delayed by ``D = 7`` samples, ``xd = x[n - D]``, from a per-strip delay line that
 is cleared by reset (``xd = 0`` for ``n < D``). When the baseline gate is open at sample ``n``::
@@ -928,16 +917,15 @@ These follow from the rules above, and the model shows each of them.
 
 - HOLDOFF has 6 bits, so the baseline gate reopens at most 63 samples after a pulse. A tail of pole 0.951 is still
   above the noise then, and part of it enters the average. The study reads a raw baseline error of +11 LSB at one
-  photon per 100 samples and +5 LSB at one per 200 (+11.6 and +5.4 LSB with the rounding of release 1.1). After the
-  tail filter the error is scaled by ``1 - p``, about 0.05.
+  photon per 100 samples and +5 LSB at one per 200. After the tail filter the error is scaled by ``1 - p``, about
+  0.05.
 - B resets to 0. If a strip's quiet level lies above ``GATE_THR / (1 - p)``, ``y2`` stays above the threshold, the
   hold-off never expires and the baseline never learns. Software should start with GATE_THR at 8191 until B has
   settled, then lower it.
 - The baseline gate closes only on the positive side (``y2 > GATE_THR``), so negative excursions enter the average.
 - The pole adapts only after candidates, so it converges at a rate set by the photon rate (about 240 us at one photon
   per 100 samples) and starts again from 0 after every core reset, since learned values are not loaded back.
-- In release 1.0, ``b = B >>> 8`` floors, so the subtracted baseline sits on average about 0.5 LSB below B / 256.
-  Release 1.1 rounds half up and removes this bias.
+- ``b = B >>> 8`` floors, so the subtracted baseline sits on average about 0.5 LSB below B / 256.
 
 
 Verification plan
@@ -945,8 +933,7 @@ Verification plan
 
 The top bench drives the whole block with the tiles as RTL and checks it against the reference model. The tile bench
 checks the lane arithmetic against the model. Both are self-checking and end with ``BENCH PASS`` or ``BENCH FAIL``.
-The design review's items are named R1 to R13, the second review's cases S1 to S6, and the review of release
-1.1's change E1 to E7.
+The design review's items are named R1 to R13 and the second review's cases S1 to S6.
 
 .. list-table:: Tile bench runs
    :header-rows: 1
@@ -982,18 +969,13 @@ The design review's items are named R1 to R13, the second review's cases S1 to S
    * - ``+test=saturation``
      - two strips with a hit on every second sample and no dead time, so that every bin saturates at 4095 in one line
      -
-   * - ``+test=rounding``
-     - release 1.1 only: ``b`` at ``B[7:0]`` of 128, 127 and 255 of either sign, ``B`` at both ends of its range with
-       ``x`` at -2048 and 2047, and the pole near 1 with ``y1prev`` at -4095, each case chosen so that release 1.0's
-       floor changes an output
-     - E5
 
 Words with ``tag_valid`` low before the first valid word are legal input. They leave every per-strip state at its
 reset value, so the run that follows starts from reset.
 
 A second tile bench checks the trims, the bin windows and the neighbour decisions on isolated spikes. With B and p
 held at 0 and only a unit centre tap, ``w[n] = x[n - M]``, so its expected line words, exchange words and pile-up
-pulses follow from the rules above without the model. It reads no vectors and runs unchanged on both releases.
+pulses follow from the rules above without the model. It reads no vectors.
 
 .. list-table:: Tile hits bench runs
    :header-rows: 1
@@ -1024,6 +1006,10 @@ pulses follow from the rules above without the model. It reads no vectors and ru
 
 ``make hits-bench-negative`` runs both negative tests and ``+test=ties`` as a control, and the same on a copy of the
 bench without those two checks, where it must report a failure.
+
+A unit bench of the baseline (``make baseline-floor``) checks ``y1`` and ``B`` against the model where ``B[7:0]`` is
+128 at both signs, the case ``B`` = 896 of section Baseline among them. It must pass on the RTL and fail on a copy
+that rounds ``b`` half up.
 
 .. list-table:: Top bench runs
    :header-rows: 1

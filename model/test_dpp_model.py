@@ -126,6 +126,8 @@ def test_baseline_floor_shift():
     assert model.baseline_update(100, 3, 0) == 768
     assert model.baseline_level(-1) == -1
     assert model.baseline_level(255) == 0
+    assert model.baseline_level(896) == 3                      # B[7:0] = 128 truncates
+    assert model.baseline_level(-896) == -4
     assert model.baseline_level(-256) == -1
     assert model.baseline_level(-257) == -2
 

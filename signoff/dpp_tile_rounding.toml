@@ -1,6 +1,8 @@
 include = "signoff/dpp_tile.limits.toml"
 design = "designs/dpp_tile_rounding.json"
 
+# Not built: the customer's requirements do not allow a rounded baseline (design review, item
+# E1). The configuration runs at commit ca544ba.
 # The rounded-baseline ECO of release 1.1 on release 1.0's routed tile. equiv compares the ECO's
 # netlist with a synthesis of the patched RTL.
 [vars]

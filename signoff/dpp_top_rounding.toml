@@ -1,6 +1,8 @@
 include = "signoff/dpp_top.limits.toml"
 design = "designs/dpp_top_rounding.json"
 
+# Not built: the customer's requirements do not allow a rounded baseline (design review, item
+# E1). The configuration runs at commit ca544ba.
 # The rounded-baseline ECO of release 1.1: release 1.0's routed top with the ECO tile's views and
 # layout. equiv compares the netlist with a synthesis of the patched RTL, in which the tile is a
 # black box.

@@ -1,3 +1,5 @@
+# Not built: the customer's requirements do not allow a rounded baseline (design review, item E1).
+# These scripts run at commit ca544ba.
 include flow/tile/config.mk
 
 SHELL = /bin/bash

@@ -622,6 +622,29 @@ only, and an AXI reset leaves every register as it is.
    * - STATUS.LEARNED_BUSY
      - RO. The learned writer runs.
 
+The RTL bounds the time that each result below takes, in ``clk`` cycles from the ``clk`` edge named. An ``axi_clk``
+edge is also a ``clk`` edge. A presented response then waits for ``s_axi_bready`` or ``s_axi_rready``, which the
+master controls.
+
+.. list-table:: Latencies
+   :header-rows: 1
+   :widths: 62 38
+
+   * - from, until
+     - at most, ``clk`` cycles
+   * - a strobe's capture edge, until STATUS, LINES_STORED and DROP_COUNT show its event
+     - 2
+   * - the capture of the sample that gives a pile-up, until PILEUP_COUNT counts it
+     - 18
+   * - an accepted line strobe's capture edge, until its line is visible to the readout
+     - 42 (34 while the readout does not read the line buffers)
+   * - the acceptance of a write of 1 to CTRL.TRIM_LOAD, until the last trim word is written into the tiles
+     - 133, plus 1 for each AXI access to the trim SRAM before the loader's last read
+   * - a settings write's acceptance, until every lane uses the new value
+     - 2, in every lane at the same edge
+   * - a request's acceptance (a write's at the edge that accepts its last half), until its response is presented
+     - a write 2, a register read 4, a trim word read 6, a learned word read 70 (6 while the learned writer is idle)
+
 A sticky bit is cleared by writing 1 to it. The ADC input, the strobes and the readout are specified in the
 specification, sections Sample timing, Strobes and line numbers, and Readout. The trim load copies the 128 trim words
 into the tiles, word ``a = 4s + i`` to tile ``floor(s / 8)`` at ``trim_addr = {s mod 8, i}``. The learned writer runs
@@ -647,9 +670,7 @@ Outstanding requests
   data has transferred.
 - A write is carried out before its response is presented, so a read whose address is accepted after a write's
   response sees the written value.
-- When a write (address and data accepted) and a read (address accepted) are both ready to be carried out in the same
-  cycle, the write is carried out first. A read of the register that the write changes therefore returns the new
-  value.
+- A read whose address is accepted at or after the edge that accepts a write's last half returns the written value.
 - Reads of the trim window go to the SRAM and reads of the learned window wait for the learned writer, so a read's
   latency is not fixed. Reads have no side effects.
 
@@ -664,7 +685,7 @@ Responses and strobes
 
 - A read with SLVERR returns 0.
 - ``s_axi_wstrb`` is honoured byte by byte on every RW register and on the trim SRAM, where it drives the SRAM's bit
-  mask. A write with no strobe set changes nothing and gets OKAY.
+  mask. A write with no strobe set changes nothing, and gets OKAY unless its address answers SLVERR.
 - On STATUS, a 1 in a sticky bit whose byte strobe is set clears that bit, and the RO bits ignore writes.
 - On DROP_COUNT and PILEUP_COUNT, a write with any strobe set clears the whole counter, whatever its data.
 
@@ -682,8 +703,9 @@ Resets and requests in flight
 =============================
 
 For a core reset, a request is in flight if the slave holds any part of it and has not presented its response at the
-first ``axi_clk`` edge that sees the reset warning. The warning comes two ``clk`` edges after ``rst_n`` falls and two
-edges before the core reset asserts, and no response is raised from then until the core is ready again.
+first ``axi_clk`` edge that sees the reset warning. A half accepted at that edge counts as held. The warning comes two
+``clk`` edges after ``rst_n`` falls and two edges before the core reset asserts, and no response is raised from then
+until the core is ready again.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +809,9 @@ Priorities are given in the specification, section Arbitration on the SRAMs.
      - The writer goes first and the read waits. A read of a word that the current pass rewrites returns the old or
        the new value. The order is free.
    * - one register
-     - AXI write and AXI read in the same cycle
-     - Fixed. The write is carried out first, and the read returns the new value.
+     - AXI write and AXI read
+     - Fixed. A read whose address is accepted at or after the edge that accepts the write's last half returns the
+       written value.
    * - a sticky STATUS bit
      - W1C write and the event that sets it, in the same cycle
      - Fixed. The bit is set afterwards.

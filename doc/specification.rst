@@ -204,7 +204,8 @@ one stage for them. The tile's stage table and latencies are given in section Ti
 The bit-exact rules of section Lane arithmetic hold for one continuous run from a core reset, with RUN set once and
 the settings and trims unchanged during the run. For a restart we specify only that state is kept, the counter is
 re-armed and the next frame strobe aligns it. A change of settings or trims during a run takes effect at a sample
-that is not specified.
+that is not specified. A setting changes in every lane at one edge, all its written bits at once, within the bound
+that the interface specification gives (section Registers).
 
 
 Lane arithmetic
@@ -510,19 +511,19 @@ A line strobe captured less than 32 cycles after the previous accepted line stro
 tiles and not numbered, and it sets STATUS.LINE_TOO_SOON. The 32 cycles give the collector time to read the eight
 shadows of every tile and write them into the line buffers before the next ``line_tick`` overwrites the shadows. The
 reads take eight cycles, and the eight writes into one line buffer take at most sixteen, since the readout uses that
-port at most in every second cycle.
+port at most in every second cycle. The first line strobe after a core reset is accepted.
 
 Every accepted line strobe closes a line, and the closed line gets two numbers:
 
-- ``frame_line`` (16 bits) counts the accepted line strobes since the last frame strobe, from 0.
+- ``frame_line`` (16 bits, wrapping) counts the accepted line strobes since the last frame strobe, from 0.
 - ``line_count`` (16 bits, wrapping) counts the accepted line strobes since the core reset, from 0, and frame strobes
   never clear it.
 
-A frame strobe clears ``frame_line``, so the line closed by the next accepted line strobe is number 0. When a frame
-strobe and a line strobe are captured at the same edge, the frame strobe acts first, so that line is number 0 of the
-new frame. Dropped lines use up their numbers, so a receiver sees every dropped line as a gap in ``line_count``, also
-across a frame strobe, and uses ``frame_line`` to place a line in its frame. The header word carries both numbers,
-``line_count`` in [31:16] and ``frame_line`` in [15:0].
+A frame strobe clears ``frame_line``, so the line closed by the next accepted line strobe is number 0. A core reset
+clears ``frame_line`` as well. When a frame strobe and a line strobe are captured at the same edge, the frame strobe
+acts first, so that line is number 0 of the new frame. Dropped lines use up their numbers, so a receiver sees every
+dropped line as a gap in ``line_count``, also across a frame strobe, and uses ``frame_line`` to place a line in its
+frame. The header word carries both numbers, ``line_count`` in [31:16] and ``frame_line`` in [15:0].
 
 Line buffer
 -----------

@@ -312,9 +312,9 @@ Release 1.0.1
 =============
 
 Release 1.0.1 is release 1.0 with four nets rerouted in metal, so that the kit's stricter antenna deck finds no gate
-at or over 200. Its function, netlist, cells and their places, pins and outline are release 1.0's. It is the
-release for the chip, signed off by run r31 (``make signoff`` in a clean clone of commit 156211b, ``SIGNOFF PASS`` at
-every configuration). For the chip:
+at or over 200. Its function, netlist, cells and their places, pins and outline are release 1.0's. It was signed
+off by run r31 (``make signoff`` in a clean clone of commit 156211b, ``SIGNOFF PASS`` at every configuration). For
+the chip:
 
 - Nothing changes at the pins or in function. Both LEFs, both netlists and the pin order files are release 1.0's
   but for the lines that name their source (runs r29 and r31; run r31's views equal run r29's but for the dates in
@@ -337,16 +337,18 @@ build/eco/metal_antenna/views/, with the same files and checks as release 1.0's 
 Release 1.0.2
 =============
 
-Release 1.0.2 is a low-power implementation of release 1.0.1 that drops into the same place in the chip. Each lane
-clocks its copies of the top's settings and its ``valid`` and ``line`` tag pipelines only when an input differs
-from the copy, and the tile's clock tree is rebuilt with its buffers sized to their loads and activity. The tile is
-built again from synthesis on release 1.0.1's outline and pins; the top's layout is release 1.0.1's. For the chip:
+Release 1.0.2 is a low-power implementation of release 1.0.1 that drops into the same place in the chip, and is the
+release for the chip, signed off by run r35 (``make signoff`` in a clean clone of commit 208b59a, ``SIGNOFF PASS``
+at every configuration). Each lane clocks its copies of the top's settings and its ``valid`` and ``line`` tag
+pipelines only when an input differs from the copy, and the tile's clock tree is rebuilt with its buffers sized to
+their loads and activity. The tile is built again from synthesis on release 1.0.1's outline and pins; the top's
+layout is release 1.0.1's. For the chip:
 
 - Nothing changes at the pins or in function. The tile's LEF equals release 1.0.1's, the top's database and netlist
   are release 1.0.1's, and the locked benches pass on the patched RTL bit for bit (design review, items L1 to L3).
-- Block power at typical falls from 178.3 mW to 158.9 mW (run r34), which the sign-off configuration holds to at
-  most 160.0 mW; each tile's own run falls from 41.5 to 36.6 mW. Static IR drop falls from 0.61% to 0.54% at the
-  top and from 0.13% to 0.11% in the tile.
+- Block power at typical falls from 178.3 mW to 158.9 mW (runs r34 and r35), which the sign-off configuration holds
+  to at most 160.0 mW; each tile's own run falls from 41.5 to 36.6 mW. Static IR drop falls from 0.61% to 0.54% at
+  the top and from 0.13% to 0.11% in the tile.
 - The tile's GDS, netlist, SPEF and Liberty are new, and so are the block's GDS, SPEF and Liberty, which carry the
   new tile. The tile's clock insertion delay rises from 1.72 ns to 1.90 ns at the slow corner (the sign-off
   command's mean register latency), which the block's Liberty and the flat timing include: the block's flat skew at

@@ -3,10 +3,10 @@ Release notes
 =============
 
 Svishtov-DPP has three releases. Release 1.0 is the design as first signed off. Release 1.0.1 repairs four antenna
-gates in metal and is the release that the chip takes. Release 1.0.2 is the low-power implementation of release
-1.0.1 (its own section below). Each subtracts the baseline truncated, ``b = B >>> 8`` (specification, section
-Baseline). Every release stays buildable exactly, and ``make release-sums`` holds the files of releases 1.0 and 1.0.1
-to the sums of their run records.
+gates in metal. Release 1.0.2 is the low-power implementation of release 1.0.1 and is the release that the chip
+takes. Each subtracts the baseline truncated, ``b = B >>> 8`` (specification, section Baseline). Every release stays
+buildable exactly, and ``make release-sums`` holds the files of releases 1.0, 1.0.1 and 1.0.2 to the sums of their
+run records.
 
 A rounded baseline, which the customer's requirements do not allow (design review, item E1), is not built. Its ECO
 scripts and patches stay in eco/baseline_rounding/ and run at commit ca544ba.
@@ -117,7 +117,7 @@ Release 1.0.1
 =============
 
 
-**Release 1.0.1 is commit 156211b, the release for the chip**, signed off by run r31: ``make THREADS=8
+**Release 1.0.1 is commit 156211b**, signed off by run r31: ``make THREADS=8
 TOP_THREADS=8 signoff`` in a clean clone of that commit rebuilt release 1.0 with its sums, made release 1.0.1's ECO
 and passed all 42 steps in 158 minutes, with ``SIGNOFF PASS`` at every configuration, ``dpp_tile_metal`` and
 ``dpp_top_metal`` among them. Release 1.0.1 is
@@ -214,8 +214,10 @@ and whose top adds the goal of at most 160.0 mW of block power at typical. Run r
   and repairs timing with the settings' and samples' budgets tightened for the block's flat timing.
 - The top is release 1.0.1's routed top with the new tile; its database is byte for byte release 1.0.1's.
 
-Built and signed off in the working tree of commit f640bbd (run r34): ``SIGNOFF PASS dpp_tile_power: 29 passed``
-and ``SIGNOFF PASS dpp_top_power: 31 passed``, block power 158.93 mW against 178.30 mW, every project check passing
-on the layout, and the strict antenna deck and the kit's full DRC of the tile clean by hand. Its figures stand beside
-release 1.0.1's in the README's table of targets and results. It has not yet passed a clean-checkout ``make
-signoff``, and its sums are not yet in ``make release-sums``.
+**Release 1.0.2 is commit 208b59a, the release for the chip**, signed off by run r35: ``make THREADS=8
+TOP_THREADS=8 signoff`` in a clean clone of that commit passed all 46 steps in 184 minutes, with ``SIGNOFF PASS`` at
+all six configurations of releases 1.0, 1.0.1 and 1.0.2 and block power 158.93 mW against 178.30 mW. Every project
+check passes on its layout. Its tile database is byte for byte run r34's, built in the working tree of commit
+f640bbd, where the strict antenna deck and the kit's full DRC of the tile were clean by hand. Its figures stand beside
+release 1.0.1's in the README's table of targets and results, and ``make release-sums`` holds its six files to run
+r35's sums. The later commits add a baseline bench to CI, the release sums of release 1.0.2, documents and records.

@@ -355,6 +355,17 @@ diagnosis and what followed.
      - tile 26,040 placed, 57.27%
      - SIGNOFF PASS dpp_tile_power and dpp_top_power; block 158.93 mW (goal 160.0); builds 1 to 3 missed flat hold,
        top setup and flat setup between the levels
+   * - r35
+     - both
+     - make signoff from a clean checkout (208b59a), releases 1.0, 1.0.1 and 1.0.2
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.021 (fast, top of 1.0 and 1.0.1)
+     - 0
+     - 0 (router); deck passes
+     - tile of 1.0.2 byte for byte run r34's
+     - SIGNOFF PASS at all six configurations; 46 of 46 steps in 184 minutes; block 158.93 mW; release sums 12 of
+       12; the rounded baseline fails the locked benches
    * - r05
      - both
      - RTL benches and mutants
@@ -372,6 +383,6 @@ r04_top_place.rst, r05_benches.rst, r06_tile_route.rst, r07_tile_final.rst, r08_
 r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_bench.rst, r15_make_signoff.rst, r16_outline.rst, r17_top_bench.rst, r18_make_signoff.rst,
 r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
 r24_strict_antenna.rst, r25_top_one_run.rst, r26_make_signoff.rst, r27_eco_rounding.rst, r28_make_signoff.rst,
-r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst, r32_make_signoff.rst, r33_power_breakdown.rst and
-r34_power_release.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst, r32_make_signoff.rst, r33_power_breakdown.rst,
+r34_power_release.rst and r35_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -744,8 +744,9 @@ Readout bus
 - A word transfers at a rising edge of ``clk`` at which ``rd_valid`` and ``rd_ready`` are both high.
 - ``rd_valid`` never waits for ``rd_ready``. Once ``rd_valid`` is high, ``rd_valid``, ``rd_data`` and ``rd_last``
   hold until the word transfers.
-- While lines are visible, the readout transfers a word in every cycle that ``rd_ready`` is high, with no gap between
-  lines.
+- A line's header is presented at the latest five cycles after the line becomes visible, or in the cycle after the
+  previous line's last word transfers if that is later. From its header to its last word, a line transfers a word in
+  every cycle that ``rd_ready`` is high.
 - ``rd_valid`` is low while no line is visible and while the core is in reset.
 
 Each line is sent as one header word and then 64 data words, in the order of the line strobes. ``rd_last`` is high

@@ -545,10 +545,10 @@ Readout
 -------
 
 For each visible line in order, the readout sends one header word and then 64 data words, two for each strip's line
-word. The bus format and the valid/ready rules are in the interface specification, section Readout bus. While lines
-are visible, the readout sends one word in every cycle that ``rd_ready`` is high, also across the boundary between two
-lines, so the measured ``words_per_ready_cycle`` is 1.0. A line takes 65 ready cycles, so with ``rd_ready`` held
-high the readout keeps up with one accepted line strobe every 65 cycles.
+word. The bus format, the valid/ready rules and when a line's header is presented are in the interface
+specification, section Readout bus: from its header to its last word, a line sends one word in every cycle that
+``rd_ready`` is high, so the measured ``words_per_ready_cycle`` is 1.0. A line takes 65 ready cycles, so with
+``rd_ready`` held high the readout keeps up with one accepted line strobe every 65 cycles.
 
 A read takes about five cycles from the readout's decision to its output register (design review, R2), so about
 five words are in flight when ``rd_ready`` falls. The prefetch FIFO is deep enough for that round trip plus the

@@ -252,13 +252,16 @@ eco-power:
 eco-power-source:
 	$(ECO_POWER_MAKE) source
 
-# CI judges the patched RTL on the locked benches at both levels, with the tile's coverage and mutants.
+# CI judges the patched RTL on the locked benches at both levels, with the tile's coverage and mutants,
+# and reads the top's extra-rules configuration against the lock.
 eco-power-bench: eco-power-source
 	@status=0; \
 	signoff run signoff/dpp_tile_power.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci_tile_power || status=1; \
 	signoff run signoff/dpp_top_power.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_top_power \
 	  || status=1; \
+	signoff run signoff/dpp_top_power_extra_drc.toml -j $(THREADS) --only lock,design \
+	  --out build/signoff_ci_top_power_extra_drc || status=1; \
 	test $$status -eq 0
 
 signoff-tile-power:
@@ -335,10 +338,15 @@ gds-md5-test:
 power-breakdown-test:
 	python3 -m pytest -q -p no:cacheprovider tests/power_breakdown/
 
-# The top's DRC with the kit's extra rules (latch-up among them), run by hand: it takes hours.
+# The top's DRC with the kit's extra rules (latch-up among them), of releases 1.0.1 and 1.0.2, run by
+# hand: each takes hours.
 .PHONY: top-metal-extra-drc
 top-metal-extra-drc:
 	signoff run signoff/dpp_top_metal_extra_drc.toml -j $(THREADS) --only drc --out build/signoff/dpp_top_metal_extra_drc
+
+.PHONY: top-power-extra-drc
+top-power-extra-drc:
+	signoff run signoff/dpp_top_power_extra_drc.toml -j $(THREADS) --only drc --out build/signoff/dpp_top_power_extra_drc
 
 # SIGN-OFF
 # Builds both levels to GDS and releases 1.0.1 and 1.0.2 from them, then runs the sign-off command

@@ -221,3 +221,5 @@ check passes on its layout. Its tile database is byte for byte run r34's, built 
 f640bbd, where the strict antenna deck and the kit's full DRC of the tile were clean by hand. Its figures stand beside
 release 1.0.1's in the README's table of targets and results, and ``make release-sums`` holds its six files to run
 r35's sums. The later commits add a baseline bench to CI, the release sums of release 1.0.2, documents and records.
+Run r36, ``make signoff`` in a clean clone of commit f5089af, passed all 46 steps again with the same figures, and its
+release sums step held release 1.0.2's six files to run r35's sums.

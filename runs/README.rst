@@ -366,6 +366,18 @@ diagnosis and what followed.
      - tile of 1.0.2 byte for byte run r34's
      - SIGNOFF PASS at all six configurations; 46 of 46 steps in 184 minutes; block 158.93 mW; release sums 12 of
        12; the rounded baseline fails the locked benches
+   * - r36
+     - both
+     - make signoff from a clean checkout (f5089af), releases 1.0, 1.0.1 and 1.0.2; release 1.0.2's top with the
+       kit's extra rules
+     - +0.121 (top, sign-off)
+     - 0
+     - +0.021 (fast, top of 1.0 and 1.0.1)
+     - 0
+     - sign-off DRC passes; extra rules on the top not ended at this row
+     - tile of 1.0.2 byte for byte run r34's
+     - SIGNOFF PASS at all six configurations; 46 of 46 steps in 159 minutes; block 158.93 mW; release sums 18 of
+       18
    * - r05
      - both
      - RTL benches and mutants
@@ -384,5 +396,5 @@ r10_top_tree.rst, r11_top_eco.rst, r12_top_eco.rst, r13_top_eco.rst, r14_top_ben
 r19_eco_trial.rst, r20_eco_critical.rst, r21_eco_memory_edges.rst, r22_make_signoff.rst, r23_no_patience.rst,
 r24_strict_antenna.rst, r25_top_one_run.rst, r26_make_signoff.rst, r27_eco_rounding.rst, r28_make_signoff.rst,
 r29_eco_metal.rst, r30_make_signoff.rst, r31_make_signoff.rst, r32_make_signoff.rst, r33_power_breakdown.rst,
-r34_power_release.rst and r35_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
+r34_power_release.rst, r35_make_signoff.rst and r36_make_signoff.rst. Run r02 was the first placement of the tile at 5 taps, and r03 repeats it at 3 taps with the same
 scripts, so r03's record covers both.

@@ -223,3 +223,5 @@ release 1.0.1's in the README's table of targets and results, and ``make release
 r35's sums. The later commits add a baseline bench to CI, the release sums of release 1.0.2, documents and records.
 Run r36, ``make signoff`` in a clean clone of commit f5089af, passed all 46 steps again with the same figures, and its
 release sums step held release 1.0.2's six files to run r35's sums.
+The top's DRC with the kit's extra rules (``make top-power-extra-drc``) ran by hand on release 1.0.2's top GDS in run
+r36's record: 862 rules, 0 markers, the latch-up rules among them, with the tiles and the SRAMs as black boxes.

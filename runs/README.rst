@@ -374,7 +374,7 @@ diagnosis and what followed.
      - 0
      - +0.021 (fast, top of 1.0 and 1.0.1)
      - 0
-     - sign-off DRC passes; extra rules on the top not ended at this row
+     - 0 (router); deck passes; top's extra rules of 1.0.2 0 markers
      - tile of 1.0.2 byte for byte run r34's
      - SIGNOFF PASS at all six configurations; 46 of 46 steps in 159 minutes; block 158.93 mW; release sums 18 of
        18

@@ -45,10 +45,35 @@ Release 1.0.2's top with the extra rules
 ========================================
 
 ``make THREADS=4 top-power-extra-drc`` (signoff/dpp_top_power_extra_drc.toml, commit fd8fa8a, copied into run r35's
-clone of commit 208b59a, whose build holds release 1.0.2's files with the sums above) started at 14:02 on release
-1.0.2's top GDS. Its latch-up part (extra4) had not ended when this section was written, at 16:50, so the command
-has given no verdict. The parts that had ended (extra0 after 6,533 s, extra1, extra2, extra3, extra5, and the main
-rules' front end, back end and wells) each left a report database with no item.
+clone of commit 208b59a, whose build holds release 1.0.2's files with the sums above; top GDS md5
+398ca3d3186ea5ecb4ca2ef2a7a2ae06) started at 14:02 and ended at 17:50, after 13,663 s, sharing the cores with the
+clean-checkout run above::
+
+   PASS  drc          3 of 3 items passed, 13663 s
+           note: black boxes, not checked inside: dpp_tile (passed in build/signoff/dpp_tile_power/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL dpp_top_power_extra_drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The drc group's three items in its report.json are gds/wires (0 shapes of the database are missing from the GDS),
+gds/cells (0 cells differ between the GDS and the database) and deck (ran 862 KLayout rules), with the figure
+drc_violations 0.
+
+Each part's time from its log, and its report database:
+
+.. code-block:: text
+
+   front end, back end, wells      0 items (156 to 311 s each)
+   extra0                          0 items, 6,533 s
+   extra1                          0 items, 877 s
+   extra2                          0 items, 369 s
+   extra3                          0 items, 372 s
+   extra4 (LU.c, LU.c1)            0 items, 13,475 s
+   extra5                          0 items, 213 s
+
+Every latch-up rule of the deck (LU.a, LU.c, LU.c1, LU.d, LU.d1) reports 0 errors on release 1.0.2's top, as on
+release 1.0.1's in run r31. The command reads the tiles and the kit's SRAMs as black boxes here; the tile's own
+sign-off DRC runs all 862 rules in every tile run, release 1.0.2's tile among them. Density was not checked.
 
 Not run in this record
 ======================
